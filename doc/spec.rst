@@ -1,0 +1,655 @@
+.. ===========================================================================
+.. spec.rst : dmt_ec specification
+.. ===========================================================================
+
+=============================================
+dmt_ec: DMT Echo Replica Canceller
+=============================================
+
+1. Design
+=========
+
+``dmt_ec`` forms the echo replica of each transmitted VDSL2 17a DMT symbol
+in the frequency domain, converts it to time samples and subtracts it from
+the receive samples. It covers tones 0 to 1,023. One symbol lasts 35,328
+clk_core cycles (17,664 clk_half and 8,832 clk_qtr cycles). The block is
+implemented flat in IHP SG13G2, with ten RM_IHPSG13_1P_256x64_c2_bm_bist
+single-port SRAMs, at 141.312 MHz.
+
+The data path of one symbol is as follows.
+
+1. The tone intake accepts 1,024 transmit tones on clk_half and writes them
+   to the tone history, one SRAM per symbol parity, on clk_core.
+2. After the last tone of symbol n, the replica engine makes one pass. It
+   forms the tone products Y[k] = H[k]·X[k], applies the real-signal split
+   step to each pair (k, 1024−k) and writes Z[k] in bit-reversed order to
+   the IFFT working store.
+3. The engine runs ten radix-2 stages in place and then the output pass,
+   which writes 2,048 real samples to replica buffer n mod 2 and sets that
+   buffer's complete flag.
+4. For each receive symbol the replica reader plays the most recently
+   completed buffer that it has not yet played, with a cyclic prefix of 160
+   samples, 2,208 samples at 8.832 MS/s.
+5. The interpolator raises the rate 4x in two halfband stages. The
+   subtractor forms cln = sat16(rx − replica − fir), where fir is the
+   correction FIR on the transmit tap.
+6. The error tones of receive symbol n update H[k] by LMS.
+
+2. Clocks, Phase, Resets and Modes
+==================================
+
+2.1 Clocks
+----------
+
+The clocks below are used by name in the constraints and the sign-off
+configuration.
+
+=========  ==========================================  ===========  ===================
+Clock      Source                                      Period (ns)  Setup uncert. (ns)
+=========  ==========================================  ===========  ===================
+clk_core   port clk_core                               7.0765       0.2123
+clk_half   divide by 2, at the clk_half mux output     14.153       0.4246
+clk_qtr    divide by 4, at the clk_qtr mux output      28.306       0.8492
+clk_test   port clk_core, shift mode only              40.0         1.2
+=========  ==========================================  ===========  ===================
+
+Hold uncertainty is 0.05 ns for every clock.
+
+The clock structure in ``ec_clock_reset`` is fixed as follows.
+
+* The clk_core port net drives the two divider registers and the root
+  delay cell ``u_core_delay`` (sg13g2_dlygate4sd1_1). Nothing else is
+  clocked from the port net.
+* The clk_core tree starts at the output of ``u_core_delay``. Its delay
+  stands in for the divider clock-to-output, so that the three trees start
+  at about the same time.
+* ``u_half_mux`` and ``u_qtr_mux`` (sg13g2_mux2_2) select the divider
+  output when scan_mode is 0 and the ``u_core_delay`` output when
+  scan_mode is 1. The clk_half and clk_qtr trees start at their outputs.
+  Because the test inputs come after the root delay, the three trees are
+  balanced in scan capture as well as in functional mode.
+
+The divider registers run from the clk_core port at all times and are
+never reset by rst_n, so they follow div_align while rst_n is asserted.
+They feed only the clock muxes and their own next state. The div_align
+capture register is an ordinary sink of the clk_core tree, because its port
+path must be clocked near the mean insertion delay. Its output reaches the
+divider registers on the next edge, a path from the tree back to the root
+that has a full cycle for setup and the whole insertion delay as hold
+margin.
+
+2.2 Phase counter
+-----------------
+
+Logic that needs the phase of the divided clocks uses the two-bit phase
+counter ``phase`` on the clk_core tree. ``phase`` is 0 in the clk_core
+cycle that starts at an aligned edge, an edge at which all three clocks
+rise, and counts 1, 2, 3 in the cycles after it. clk_half rises at the
+start of phase 0 and phase 2. clk_qtr rises at the start of phase 0. The
+phase counter and the dividers apply the same div_align rule, so they
+never disagree.
+
+Crossings between the three clocks are timed as single clk_core cycles.
+No multicycle path is used. The logic keeps to these rules so that each
+transfer is seen exactly once:
+
+* a clk_core register read by a clk_half register changes only at the
+  start of phase 1 or phase 3;
+* a clk_core register read by a clk_qtr register changes only at the start
+  of phase 1, 2 or 3;
+* a clk_core register samples clk_half data only at the end of phase 0 or
+  phase 2, and clk_qtr data only at the end of phase 0.
+
+2.3 div_align
+-------------
+
+div_align is a one-cycle clk_core strobe. It is sampled at a clk_core edge
+E. The dividers are in phase when E is an aligned edge. In either case the
+next aligned edge after div_align falls exactly 4 clk_core cycles after E.
+
+* While rst_n is asserted, an out-of-phase div_align moves the dividers and
+  the phase counter to the aligned state directly. A clock phase may be
+  shortened, which is harmless because every domain is in reset.
+* After reset, an out-of-phase div_align holds the divider count for 1 to
+  3 cycles, so a divided clock phase is stretched and never shortened. It
+  sets STATUS.ALIGN_ERROR and restarts the datapath as CTRL.RESTART does.
+* An in-phase div_align has no effect at any time.
+
+div_align must be pulsed at least once while rst_n is asserted, at least
+8 clk_core cycles before rst_n is released, because the dividers have no
+reset of their own.
+
+2.4 Resets
+----------
+
+rst_n is the only reset port. It asserts every reset in the block
+asynchronously. Its release is synchronized by ``ec_sync`` on the clk_core
+tree and passed to the domain reset registers at the next aligned edge, so
+that all three domains leave reset on one edge. The block has two reset
+levels in each domain.
+
+* System reset (rst_n only) clears the register file, the coefficient
+  window and the counters.
+* Datapath reset (rst_n, CTRL.RESTART or an out-of-phase div_align after
+  reset) clears every datapath unit: tone intake, LMS, replica engine,
+  replica reader, interpolator, FIR delay line and subtractor.
+
+While the datapath is in reset, tone_ready is 0, error tones are discarded
+and not counted, rx_data and tap_data are ignored, and cln_data and cln_sym
+are 0. The SRAM contents are kept, but both replica complete flags and both
+history symbol tags are cleared. The coefficients are kept. The FIR
+coefficients are registers of the register file and are kept.
+
+No domain is ever reset alone, since each reset source above acts on all
+three domains and releases them on one aligned edge. What each domain holds
+in reset is listed below.
+
+=========  ==========================================================
+Domain     Logic held in datapath reset
+=========  ==========================================================
+clk_core   tone history write side, LMS, replica engine, replica
+           reader, FIR, phase-dependent hand-off registers
+clk_half   tone port registers, error port registers
+clk_qtr    receive and tap port registers, interpolator, subtractor
+           and the cleaned sample output register
+=========  ==========================================================
+
+The register file (clk_half) and the counters (clk_core) are held only by
+rst_n. Writing CTRL.RESTART to 1 asserts the datapath reset within
+2 clk_half cycles. Writing it to 0 releases the datapath reset at an
+aligned edge within 8 clk_core cycles. An out-of-phase div_align after
+reset asserts the datapath reset and releases it at the aligned edge that
+follows the re-phased dividers. A port is ready in the first clk_half or
+clk_qtr cycle after the release edge.
+
+2.5 Modes
+---------
+
+The two modes are func and shift.
+
+* func: scan_mode and scan_en are 0 by case analysis.
+* shift: scan_mode is 1. All three domains are clocked by clk_test through
+  the clock muxes, every clock gate is open through its test enable, and
+  the domain resets follow rst_n directly. scan_en is left free in the
+  shift constraints, so that both shift and capture paths are timed.
+
+3. Word Formats and Arithmetic
+==============================
+
+The definitions below are bit-exact. The reference model in ``model/``
+implements them, and the RTL must give identical results.
+
+3.1 Formats
+-----------
+
+The formats below are fixed for the ports and memories.
+
+===================  =====  ===========================================
+Item                 Width  Format
+===================  =====  ===========================================
+Transmit tone        16     u_I [15:8], u_Q [7:0], two's complement
+Error tone           28     E_I [27:14], E_Q [13:0], two's complement
+Coefficient H[k]     32     H_I [31:16], H_Q [15:0], Q1.15
+IFFT store sample    32     I [31:16], Q [15:0], two's complement
+Samples              16     two's complement (replica, rx, tap, cln)
+FIR coefficient      16     Q1.15
+===================  =====  ===========================================
+
+Each tone axis carries u = (x − 1)/2 of the odd constellation coordinate x,
+so x = 2u + 1. The value u = −128 means x = 0 (unloaded tone).
+
+The operators below are used throughout. ``>>`` is an arithmetic shift of a
+two's complement integer.
+
+* rnd(v, s) = (v + 2^(s−1)) >> s, rounding half up, for s ≥ 1.
+* sat16(v) limits v to the range −32,768 to 32,767.
+* half(v) = sat16(rnd(v, 1)), applied to each component.
+* W(i) = C(i) + j·S(i), the twiddle of angle 2πi/2048, for i = 0 to 1,023.
+
+3.2 Twiddle table
+-----------------
+
+The twiddle table holds T[i] = min(32767, floor(32768·cos(πi/1024) + 0.5))
+for i = 0 to 512. ``ec_twiddle_rom`` is generated from this formula by
+``scripts/twiddle_rom.py``.
+
+* For 0 ≤ i ≤ 512: C(i) = T[i], S(i) = T[512 − i].
+* For 512 < i < 1024: C(i) = −T[1024 − i], S(i) = T[i − 512].
+
+The complex product with a twiddle is
+cmul(W, b) = (rnd(C·b_I − S·b_Q, 15), rnd(C·b_Q + S·b_I, 15)), with no
+saturation (17-bit results).
+
+3.3 Tone products
+-----------------
+
+For each tone k with coefficient H[k] and coordinates x_I, x_Q:
+
+* Y_I[k] = sat16(rnd(H_I·x_I − H_Q·x_Q, 8))
+* Y_Q[k] = sat16(rnd(H_I·x_Q + H_Q·x_I, 8))
+
+Y[1024] is taken as 0.
+
+3.4 Split step
+--------------
+
+For each k from 0 to 512, with P = Y[1024 − k] (P = 0 for k = 0):
+
+* A = Y[k] + conj(P) and B = Y[k] − conj(P), 17-bit, without saturation;
+* V = cmul(W(k), B);
+* Z[k] = half(A_I − V_Q, A_Q + V_I);
+* for 1 ≤ k ≤ 511 also Z[1024 − k] = half(A_I + V_Q, −A_Q + V_I).
+
+The second output uses the same V, so that the pair is computed with one
+twiddle product.
+
+3.5 IFFT
+--------
+
+The array a[0..1023] is loaded with a[bitrev10(k)] = Z[k]. For stage s from
+0 to 9, with h = 2^s, for every group start g (a multiple of 2h) and every
+j from 0 to h − 1, with p = g + j and q = p + h:
+
+* t = cmul(W(j·2^(10−s)), a[q]);
+* a[p] ← half(a[p] + t) and a[q] ← half(a[p] − t), both from the old a[p].
+
+The result is z[m] = a[m].
+
+3.6 Replica samples
+-------------------
+
+The replica of a symbol is r[2m] = z_I[m] and r[2m+1] = z_Q[m], for
+m = 0 to 1,023. The reader plays p[i] = r[(i + 1888) mod 2048] for i = 0 to
+2,207, which is the cyclic prefix of 160 samples followed by the whole
+symbol.
+
+3.7 Interpolator
+----------------
+
+The played samples of consecutive receive symbols form one stream u[j] at
+8.832 MS/s. Symbols that are not cancelled contribute 2,208 zeros, and so
+does every grid point before the first cancelled symbol. Both halfband
+stages are zero-phase filters with unit gain.
+
+Stage 1 (to 17.664 MS/s):
+
+* v[2j] = u[j];
+* v[2j+1] = sat16(rnd(Σ_{d=0}^{14} c1[d]·(u[j−d] + u[j+1+d]), 15)).
+
+Stage 2 (to 35.328 MS/s):
+
+* w[2n] = v[n];
+* w[2n+1] = sat16(rnd(Σ_{d=0}^{4} c2[d]·(v[n−d] + v[n+1+d]), 15)).
+
+The coefficients are listed below. They are 59-tap and 19-tap
+Kaiser-windowed halfbands (beta 5), quantized to Q1.15.
+
+====  =======  =======
+d     c1[d]    c2[d]
+====  =======  =======
+0     20805    20292
+1     −6789    −5391
+2     3902     1984
+3     −2612    −600
+4     1860     85
+5     −1361
+6     1003
+7     −735
+8     532
+9     −376
+10    258
+11    −169
+12    103
+13    −57
+14    26
+====  =======  =======
+
+The image of tone k from stage 1 lies at tone 2,048 − k. Its rejection,
+computed from the quantized coefficients by ``model/halfband_response.py``,
+is listed below. Tones up to 896 are rejected by more than 55 dB. Tones
+above 896 leave images between tones 1,025 and 1,151 that no halfband
+stage at 8.832 MS/s can remove, since tone k and its image are symmetric
+about 4.416 MHz. The receive tones above 1,024 that they fall on are an
+open item with the owner of the requirements.
+
+========  ==================
+Tone      Image rejection
+========  ==================
+600       70 dB
+800       66 dB
+896       56 dB
+928       35 dB
+960       19 dB
+1,000     6.5 dB
+========  ==================
+
+3.8 Correction FIR and subtraction
+----------------------------------
+
+With tap[t] the transmit tap sample and f[i] the FIR coefficients, for i = 0
+to FIR_TAPS − 1:
+
+* fir[t] = sat16(rnd(Σ f[i]·tap[t − i], 15)), with tap samples before the
+  datapath reset release taken as 0;
+* cln[t] = sat16(rx[t] − w[t] − fir[t]).
+
+w[t] is the interpolated replica at the receive sample t. The stream index
+is tied to receive time so that w[t_s + 4i] = p_s[i] for the receive symbol
+that starts at clk_qtr cycle t_s.
+
+3.9 LMS
+-------
+
+For error tone E[k] applied to H[k] with the tone X[k] of the same symbol
+and the step S = CTRL.STEP (0 to 31):
+
+* G_I = E_I·x_I + E_Q·x_Q and G_Q = E_Q·x_I − E_I·x_Q;
+* D = G for S = 0, else D = rnd(G, S);
+* H_I ← sat16(H_I + D_I) and H_Q ← sat16(H_Q + D_Q).
+
+4. Memories
+===========
+
+All ten macros run on clk_core. Each sits behind an ``ec_sram`` wrapper
+with registered inputs and registered read data. A request presented in
+clk_core cycle c is captured at the end of c, the macro is clocked at the
+end of c + 1, and the read data register is loaded at the end of c + 2,
+so the data is valid in cycle c + 3. The read data register holds its
+value until the next read. A_DLY is tied to 1, and the BIST inputs are
+tied off. A write has a bit mask (1 writes the bit).
+
+The stores and their word layouts are listed below.
+
+===================  ====================================================
+Instance             Word w (0 to 255)
+===================  ====================================================
+u_coef0              {H[2w+1], H[2w]}
+u_coef1              {H[512+2w+1], H[512+2w]}
+u_hist0, u_hist1     {X[4w+3], X[4w+2], X[4w+1], X[4w]} of the symbols
+                     with tag parity 0 and 1
+u_ifft0, u_ifft1     {a[m+1], a[m]} for even m, bank = parity of m[9:1],
+                     address m[9:2]
+u_repl0 to u_repl3   buffer b in u_repl(2b) (samples 0 to 1,023) and
+                     u_repl(2b+1) (1,024 to 2,047), word
+                     {r[4w+3], r[4w+2], r[4w+1], r[4w]}
+===================  ====================================================
+
+The coefficient and history stores are shared by fixed slots of the phase
+counter, so no requester ever waits for a grant. The owner of each slot is
+listed below.
+
+==============  =============  ===========  ==============  ==========
+Store           phase 0        phase 1      phase 2         phase 3
+==============  =============  ===========  ==============  ==========
+u_coef0/1       LMS read       pass read    LMS write       host
+u_hist0/1       intake write   pass read    intake write    LMS read
+==============  =============  ===========  ==============  ==========
+
+The engine alone uses u_ifft0 and u_ifft1. A replica buffer is written only
+by the engine and read only by the reader, and never by both at once: a
+pass does not start on a buffer that the reader is playing.
+
+5. Replica Engine
+=================
+
+5.1 Pass
+--------
+
+A pass starts when a symbol's last tone has been written, the engine is
+idle, and the reader is not playing the target buffer. Its phases are:
+
+1. tone phase: one pair (k, 1024−k) per 4 cycles, k = 0 to 512, using one
+   coefficient read per two pairs in each coefficient store and one history
+   read per four pairs in each direction, and three products per pair on
+   the shared multiplier;
+2. IFFT: ten stages of 512 butterflies, alternating a read cycle and a
+   write cycle on both banks, two butterflies per cycle pair;
+3. output pass: 512 word copies, one per cycle, from the IFFT store to the
+   two replica macros of the buffer, with I and Q reordered into sample
+   order. IFFT word {a[m+1], a[m]} for m = 2w becomes replica word w.
+
+The butterfly loop has 8 cycles of latency: request, macro access, read
+register, transport register, multiply 1, multiply 2, add and scale, write
+register. The 16x16 multiply takes exactly two stages.
+
+5.2 Cycle budget
+----------------
+
+The last tone of symbol n leads the first receive sample of symbol n by
+12,000 clk_core cycles. The reader starts playing 400 clk_core cycles
+(25 stream samples) before the receive symbol, so the pass must end within
+11,600 cycles of the last tone. The planned count is below.
+
+=================  ===========================================  =======
+Phase              Work                                          Cycles
+=================  ===========================================  =======
+Tone phase         513 pairs at 4 cycles                         2,052
+IFFT               10 stages x (512 + 12 drain)                  5,240
+Output pass        512 words, one per cycle                      530
+Start and end      request, tag and flag handling                20
+Total                                                            7,842
+=================  ===========================================  =======
+
+The margin is 3,758 cycles (32% of 11,600). The workload measures the
+longest time from a symbol's last accepted tone to its replica complete
+(REPLICA_LATENCY) against 12,000, and the longest interval between two
+consecutive completions (REPLICA_CYCLES) against 35,328.
+
+6. Tone Intake
+==============
+
+The tone port accepts a tone when tone_valid and tone_ready are both 1 at a
+clk_half edge. tone_sos marks tone 0 of a symbol, and the following tones
+are tones 1 to 1,023. A symbol is complete when its 1,024th tone has been
+accepted. Symbol tags count completed symbols modulo 4, and a symbol with
+tag n is stored in u_hist(n mod 2).
+
+* A tone with tone_sos while a symbol is incomplete abandons that symbol
+  and restarts at tone 0 in the same history store with the same tag.
+* A tone without tone_sos when no symbol is in progress is accepted and
+  dropped.
+* tone_ready is 0 in datapath reset. It is also 0 while a tone with
+  tone_sos would start a symbol in a history store whose previous symbol
+  still waits for, or is in, the tone phase of its pass. It never waits
+  for the LMS.
+
+Every tone of a symbol must be offered within the 2,048 clk_half cycles
+that end with its last tone. This bounds how early tone k of symbol n+2
+can overwrite X[k] of symbol n, and so sets the error deadline of section 7.
+
+7. Error Windows and LMS
+========================
+
+The replica reader tags every receive symbol with the tag of the buffer it
+played, or marks it uncancelled. When receive symbol n ends (at the next
+rx_sym), CTRL.ADAPT is 1 and symbol n was cancelled, the LMS opens the
+window of tag n. The next 1,024 error tones are E[0] to E[1023] of that
+symbol, and the window then closes. A new window closes the previous one.
+
+* Error tone k is applied only while tone k of the next symbol with the
+  same history store (symbol n+2) has not been written. Otherwise it is
+  dropped and counted in LATE_COUNT.
+* Error tones outside a window are dropped and counted in STRAY_COUNT.
+* Applied error tones are counted in APPLIED_COUNT.
+
+The error port carries at most one error tone every two clk_half cycles.
+With the tones of every symbol inside their 2,048-cycle window, tone k of
+symbol n+2 is written no earlier than 66,560 + 4k clk_core cycles after the
+last tone of symbol n, and receive symbol n ends 47,328 cycles after it.
+Error tone k is therefore applied when it arrives within 19,232 + 4k cycles
+of the end of receive symbol n. The integration notes state the bound as
+19,200 clk_core cycles for the first error tone, with the following tones
+at the full error rate.
+
+The LMS reads X[k] in its history slot, forms G, reads H[k] in the
+coefficient read slot and writes the updated H[k] with a 32-bit mask in the
+next write slot. From the read to the write, H[k] is open. A host access
+to an open coefficient waits until the LMS write completes, so a host write
+stands after the update and a host read returns the updated value.
+
+8. Replica Reader, Interpolator and Subtractor
+==============================================
+
+The reader tracks rx_sym with an 8,832-cycle clk_qtr counter. The first
+rx_sym after a datapath reset starts the counter, and that receive symbol
+is not cancelled. Each later rx_sym must come exactly 8,832 clk_qtr cycles
+after the previous one. An rx_sym at any other time restarts the tracking
+and clears the interpolator, and the symbol it starts is not cancelled.
+When rx_sym is 0 at the expected cycle, the reader stops tracking
+(STATUS.LOCKED is 0) and plays zeros until the next rx_sym, which starts
+tracking again as the first one does.
+
+Every rx_sym after the first one ends a receive symbol. The reader then
+reports the end of that symbol to the LMS, with the symbol's tag when it
+was cancelled.
+
+400 clk_core cycles before each expected rx_sym the reader chooses a
+buffer: the most recently completed buffer that it has not yet played. It
+marks that buffer played and plays it. When no such buffer exists it plays
+zeros and counts a replica miss in MISS_COUNT.
+
+The receive latency is exactly 3 clk_qtr cycles: the cleaned sample of the
+receive sample captured at clk_qtr edge e is driven on cln_data from edge
+e + 3, and cln_sym is rx_sym delayed alike.
+
+9. Registers and Ports
+======================
+
+The ports and registers are specified in the interface specification
+(``doc/interface.rst``).
+
+10. Floorplan and Power
+=======================
+
+10.1 Core size
+--------------
+
+The core is sized for 52% utilization, standard cells and macros over the
+core area, at an aspect ratio of 1.4. With 34,000 cells of about 21 um2
+(0.71 mm2) and ten macros of 784.48 x 118.78 um (0.93 mm2) the core area is
+1.64 / 0.52 = 3.16 mm2, which gives about 2,100 x 1,500 um. The outline is
+fixed from the placed count at RTL freeze.
+
+10.2 Macro placement
+--------------------
+
+Every signal pin of the macro lies on one long edge, which faces down in
+orientation R0 and up in MX. Metal1 to Metal4 are blocked over the macro,
+and Metal5 runs horizontally, so no signal crosses a macro vertically. The
+macros are placed in pin-facing pairs around logic bands, and the bands are
+joined through a vertical spine in the middle of the core.
+
+The west column holds, from the top, u_coef0 (R0), band W1 (LMS),
+u_coef1 (MX), u_ifft0 (R0), band W2 (butterfly, multiplier, twiddle ROM),
+u_ifft1 (MX), u_hist1 (R0), band W3 (tone intake) and u_hist0 (MX). The
+east column holds u_repl0 (R0), band E1, u_repl1 (MX), band E2 (reader,
+interpolator, FIR, subtractor), u_repl2 (R0), band E3 and u_repl3 (MX).
+The spine carries the register file, the pass control, the clock and reset
+logic and the transport registers. err_* lies on the west edge at W1,
+tone_* at W3, the east ports at E2, s_axi_* on the north edge at the spine
+and clk_core, rst_n, div_align and scan_* on the south edge at the spine.
+
+10.3 Power
+----------
+
+The grid uses Metal1 followpins, vertical TopMetal1 straps over the whole
+core and horizontal Metal5 straps over each macro, which cross the macro's
+Metal4 VDD!, VDDARRAY! and VSS! pins and join TopMetal1. The block pins VDD
+and VSS are the TopMetal1 straps. TopMetal2 is left to the chip. The static
+drop limit is 2.5% of the supply on each rail.
+
+11. Test
+========
+
+The design has full scan with 8 chains on scan_in[7:0] and scan_out[7:0].
+Each chain stays in one clock domain, the chains of a domain are balanced
+in length, and no chain ends on a synchronizer's first stage. Coarse clock
+gates are instantiated through ``ec_clock_gate`` (sg13g2_slgcp_1) for the
+replica engine, the LMS, the tone intake write side, the FIR and the
+register file write path. Their test enable is scan_en.
+
+12. Unit Interfaces
+===================
+
+Each unit is one module in ``rtl/``, and the package ``ec_pkg`` holds
+FIR_TAPS (24) and the shared constants. The signals that join the units
+are fixed below. Every clk_core signal is registered at its source unless
+the table says otherwise. Pulses last one clk_core cycle unless they cross
+to clk_half, where they follow the rules of section 2.2.
+
+12.1 Clocks and resets
+----------------------
+
+``ec_clock_reset`` produces ``core_clock`` (the clk_core tree root),
+``half_clock``, ``qtr_clock``, ``phase[1:0]``, the system resets
+``sys_core_rst_n`` and ``sys_half_rst_n``, the datapath resets
+``dp_core_rst_n``, ``dp_half_rst_n`` and ``dp_qtr_rst_n``, and
+``align_error``. Its inputs are clk_core, rst_n, div_align, scan_mode and
+``restart`` (CTRL.RESTART from the register file). Every reset output is
+asynchronous in assertion and released at an aligned edge, and follows
+rst_n directly when scan_mode is 1.
+
+12.2 Store wrapper
+------------------
+
+``ec_sram`` has the ports clk, rst_n, req, write, addr[7:0], wdata[63:0],
+wmask[63:0] and rdata[63:0], with the timing of section 4. The owner of a
+store drives its request signals. Every requester takes read data from the
+store's rdata directly.
+
+12.3 Unit signals
+-----------------
+
+The signals between units are listed below.
+
+=====================================  =========  ==========  ============
+Signal                                 From       To          Clock
+=====================================  =========  ==========  ============
+ctrl_adapt, ctrl_restart,              regs       units       clk_half
+ctrl_step[4:0], fir_coef[16·T−1:0]
+counter_clear[6:0]                     regs       counters    clk_half
+host_req, host_write,                  regs       coef_port   clk_half
+host_index[9:0], host_wdata[31:0]
+host_done, host_rdata[31:0]            coef_port  regs        clk_core
+miss_count ... applied_count (7x32)    counters   regs        clk_core
+engine_busy, locked                    fft,       regs        clk_core
+                                       reader
+sym_pending[1:0], sym_oldest,          intake     fft, lms    clk_core
+sym_tag0[1:0], sym_tag1[1:0],
+bank_count0[10:0], bank_count1[10:0]
+last_tone, last_tone_bank              intake     counters    clk_core
+hist_release[1:0]                      fft        intake      clk_core
+pass_hist_req, pass_hist_bank,         fft        intake      clk_core
+pass_hist_addr[7:0]
+lms_hist_req, lms_hist_bank,           lms        intake      clk_core
+lms_hist_addr[7:0]
+pass_coef0_req, pass_coef0_addr[7:0],  fft        coef_port   clk_core
+pass_coef1_req, pass_coef1_addr[7:0]
+lms_rd_req, lms_rd_sel, lms_rd_addr,   lms        coef_port   clk_core
+lms_wr_req, lms_wr_sel, lms_wr_addr,
+lms_wr_data[63:0], lms_wr_mask[63:0]
+lms_open_valid[1:0],                   lms        coef_port   clk_core
+lms_open_index0[9:0],
+lms_open_index1[9:0]
+pass_start, pass_done, pass_buffer,    fft        reader,     clk_core
+pass_tag[1:0]                                     counters
+playing[1:0]                           reader     fft         clk_core
+repl_wr_req[3:0], repl_wr_addr[7:0],   fft        reader      clk_core
+repl_wr_data[63:0]
+window_event, window_cancelled,        reader     lms         clk_core
+window_tag[1:0]
+miss_event                             reader     counters    clk_core
+late_event, stray_event,               lms        counters    clk_core
+applied_event
+=====================================  =========  ==========  ============
+
+The request signals of a slot are examined only in the cycle whose phase
+owns the slot (section 4). The requester drives them from registers in
+that cycle. ``host_req`` and ``host_done`` form a four-phase handshake:
+host_req rises, the access is made in a host slot and host_done rises with
+host_rdata, host_req falls, host_done falls. ``playing[b]`` is 1 from the
+buffer choice until the last sample of buffer b has been read.
+``pass_start`` and ``pass_done`` clear and set the complete flag of buffer
+``pass_buffer``. ``pass_done`` carries ``pass_tag``, the tag of the symbol.
+``window_event`` is raised at each tracked rx_sym that ends a receive
+symbol, with ``window_cancelled`` and the symbol's ``window_tag``.
