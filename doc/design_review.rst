@@ -66,11 +66,12 @@ R13   The dividers have no reset, so after        minor     div_align must be pu
       power-up they and the phase counter can             reset, and moves both to the    div_align in reset),
       disagree, and a four-state simulation               aligned state directly there    four-state simulation
       keeps them unknown.                                 (spec 2.3, integration notes).
-R14   Tones spread over the symbol let tone k     serious   Every tone of a symbol must     bench ``test=spread``
-      of symbol n+2 overwrite X[k] before its             come within the 2,048 clk_half
-      error arrives, so most coefficients never           cycles ending with its last
-      adapt while the published error bound is            tone; the error deadline is
-      met.                                                derived from that (spec 6, 7).
+R14   Tones spread over the symbol let tone k     serious   Tone k may come no earlier      bench ``test=spread``
+      of symbol n+2 overwrite X[k] before its             than 2·(1,023 − k) clk_half
+      error arrives, so most coefficients never           cycles before the last tone;
+      adapt while the published error bound is            the error deadline
+      met.                                                19,200 + 4k is derived from
+                                                          that (spec 6, 7).
 R15   A 35-tap first halfband leaves images of    serious   59-tap first stage and a        ``model/halfband_response.py``;
       tones above 800 only about 4 dB below the           longer reader lead; image       tones above 896 open
       cancelled echo.                                     rejection stated per tone
@@ -80,6 +81,11 @@ R16   In scan capture the clk_core tree keeps     serious   The clock muxes take
       bypass the dividers, and capture paths are          delay, and scan_en is left
       never timed.                                        free in the shift constraints
                                                           (spec 2.1, 2.5).
+R17   The reader leaves the replica of the     serious   Choosing a buffer marks the     bench ``test=missing``
+      uncancelled first receive symbol complete           other buffer played too
+      and unplayed, so a later symbol whose               (spec 8).
+      tones are missing plays that stale
+      replica instead of zeros.
 ====  ===========================================  ========  ==============================  ===========================
 
 2. Open Items

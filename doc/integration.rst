@@ -49,8 +49,8 @@ while rst_n is asserted.
 
 The DMT engine must meet these rules on the west port:
 
-* every tone of a symbol is offered within the 2,048 clk_half cycles that
-  end with its last tone;
+* tone k of a symbol is offered no earlier than 2·(1,023 − k) clk_half
+  cycles before the symbol's last tone;
 * the last tone of a symbol leads that symbol's first receive sample by
   12,000 clk_core cycles;
 * error tone k of receive symbol n arrives at most 19,200 + 4k clk_core

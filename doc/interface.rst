@@ -72,8 +72,8 @@ are both 1. tone_data and tone_sos must be held while tone_valid is 1 and
 tone_ready is 0. tone_ready does not depend on tone_valid in the same
 cycle. tone_ready is 0 in datapath reset and while the first tone of a
 symbol would enter a history store that the engine has not finished
-reading (specification section 6). Every tone of a symbol must be offered
-within the 2,048 clk_half cycles that end with its last tone.
+reading (specification section 6). Tone k of a symbol must not be offered
+earlier than 2·(1,023 − k) clk_half cycles before the symbol's last tone.
 
 2.2 Error tones
 ---------------

@@ -306,7 +306,8 @@ d     c1[d]    c2[d]
 
 The image of tone k from stage 1 lies at tone 2,048 − k. Its rejection,
 computed from the quantized coefficients by ``model/halfband_response.py``,
-is listed below. Tones up to 896 are rejected by more than 55 dB. Tones
+is listed below. Tones up to 896 are rejected by at least 54.5 dB (the
+least is at tone 890). Tones
 above 896 leave images between tones 1,025 and 1,151 that no halfband
 stage at 8.832 MS/s can remove, since tone k and its image are symmetric
 about 4.416 MHz. The receive tones above 1,024 that they fall on are an
@@ -453,9 +454,11 @@ tag n is stored in u_hist(n mod 2).
   still waits for, or is in, the tone phase of its pass. It never waits
   for the LMS.
 
-Every tone of a symbol must be offered within the 2,048 clk_half cycles
-that end with its last tone. This bounds how early tone k of symbol n+2
-can overwrite X[k] of symbol n, and so sets the error deadline of section 7.
+Tone k of a symbol must not be offered earlier than 2·(1,023 − k)
+clk_half cycles before its last tone. Tones may come at any rate up to one
+per clk_half cycle, but never ahead of one every two cycles counted back
+from the last tone. This bounds how early tone k of symbol n+2 can
+overwrite X[k] of symbol n, and so sets the error deadline of section 7.
 
 7. Error Windows and LMS
 ========================
@@ -473,13 +476,13 @@ symbol, and the window then closes. A new window closes the previous one.
 * Applied error tones are counted in APPLIED_COUNT.
 
 The error port carries at most one error tone every two clk_half cycles.
-With the tones of every symbol inside their 2,048-cycle window, tone k of
-symbol n+2 is written no earlier than 66,560 + 4k clk_core cycles after the
+With the tone pacing of section 6, tone k of symbol n+2 is accepted no
+earlier than 70,656 − 4·(1,023 − k) = 66,564 + 4k clk_core cycles after the
 last tone of symbol n, and receive symbol n ends 47,328 cycles after it.
-Error tone k is therefore applied when it arrives within 19,232 + 4k cycles
-of the end of receive symbol n. The integration notes state the bound as
-19,200 clk_core cycles for the first error tone, with the following tones
-at the full error rate.
+Error tone k can therefore be applied when it arrives within 19,236 + 4k
+cycles of the end of receive symbol n. The integration notes state the
+bound as 19,200 + 4k clk_core cycles, which leaves 36 cycles for the error
+port and the tone port pipelines.
 
 The LMS reads X[k] in its history slot, forms G, reads H[k] in the
 coefficient read slot and writes the updated H[k] with a 32-bit mask in the
@@ -505,7 +508,9 @@ was cancelled.
 
 400 clk_core cycles before each expected rx_sym the reader chooses a
 buffer: the most recently completed buffer that it has not yet played. It
-marks that buffer played and plays it. When no such buffer exists it plays
+marks that buffer played and plays it, and marks the other buffer played
+as well, so that a replica older than the one chosen is never played
+later. When no such buffer exists it plays
 zeros and counts a replica miss in MISS_COUNT.
 
 The receive latency is exactly 3 clk_qtr cycles: the cleaned sample of the
