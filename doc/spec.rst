@@ -218,7 +218,8 @@ for i = 0 to 512. ``ec_twiddle_rom`` is generated from this formula by
 
 The complex product with a twiddle is
 cmul(W, b) = (rnd(C·b_I − S·b_Q, 15), rnd(C·b_Q + S·b_I, 15)), with no
-saturation (17-bit results).
+saturation. The results need 17 bits for a 16-bit b and 18 bits for the
+17-bit B of the split step.
 
 3.3 Tone products
 -----------------
@@ -409,9 +410,11 @@ idle, and the reader is not playing the target buffer. Its phases are:
    two replica macros of the buffer, with I and Q reordered into sample
    order. IFFT word {a[m+1], a[m]} for m = 2w becomes replica word w.
 
-The butterfly loop has 8 cycles of latency: request, macro access, read
-register, transport register, multiply 1, multiply 2, add and scale, write
-register. The 16x16 multiply takes exactly two stages.
+The butterfly loop has 11 cycles from read request to write request: the
+three cycles of the store, a transport register, the twiddle and operand
+registers, the two partial-product stages of the 16x17 multiply, the sum,
+and the add and scale of the butterfly. A stage therefore takes 512 + 10
+cycles.
 
 5.2 Cycle budget
 ----------------
@@ -424,14 +427,14 @@ The last tone of symbol n leads the first receive sample of symbol n by
 =================  ===========================================  =======
 Phase              Work                                          Cycles
 =================  ===========================================  =======
-Tone phase         513 pairs at 4 cycles                         2,052
-IFFT               10 stages x (512 + 12 drain)                  5,240
-Output pass        512 words, one per cycle                      530
-Start and end      request, tag and flag handling                20
-Total                                                            7,842
+Tone phase         513 pairs at 4 cycles, plus fill              2,066
+IFFT               10 stages x (512 + 10 drain)                  5,220
+Output pass        512 words, one per cycle                      520
+Start alignment    waiting for phase 0                           0 to 3
+Total                                                            7,806 to 7,809
 =================  ===========================================  =======
 
-The margin is 3,758 cycles (32% of 11,600). The workload measures the
+The margin is about 3,790 cycles (33% of 11,600). The workload measures the
 longest time from a symbol's last accepted tone to its replica complete
 (REPLICA_LATENCY) against 12,000, and the longest interval between two
 consecutive completions (REPLICA_CYCLES) against 35,328.
