@@ -5,9 +5,9 @@ include = "signoff/dmt_ec.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/dmt_ec_synth.v"
-odb = "build/flow/final/dmt_ec_final.odb"
-gds = "build/flow/final/dmt_ec.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

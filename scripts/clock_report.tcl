@@ -1,0 +1,397 @@
+# ============================================================================
+# clock_report.tcl : insertion delay, skew and timing per clock pair
+# ============================================================================
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc fail {message} {
+    puts "clock_report: FAIL: $message"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set odb_path    [setting CLOCK_ODB build/flow/final.odb]
+set sdc_path    [setting CLOCK_SDC constraints/dmt_ec_func.sdc]
+set mode_name   [setting CLOCK_MODE func]
+set corners     [setting CLOCK_CORNERS {slow fast}]
+set parasitics  [setting CLOCK_PARASITICS spef]
+set work_dir    [setting CLOCK_WORK build/checks/clock_report]
+set report_path [setting CLOCK_REPORT $work_dir/clock_report.txt]
+
+# The specification's clock targets, in ns
+set max_insertion [setting CLOCK_MAX_INSERTION 3.0]
+set max_skew      [setting CLOCK_MAX_SKEW 0.6]
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+# flow/setup.tcl stops after the kit settings when no OpenROAD database is
+# present, so a plain interpreter gives the Liberty files of each corner.
+set kit [interp create]
+$kit eval [list source flow/setup.tcl]
+set corner_libs  [$kit eval {set corner_libs}]
+set platform_dir [$kit eval {set platform_dir}]
+interp delete $kit
+
+# ============================================================================
+# One corner, in a session of its own
+# ============================================================================
+
+# Pin arrivals from get_property cover every corner that is loaded, so each
+# corner is measured in its own session with only its own Liberty.
+proc measure_corner {corner result_path} {
+    global odb_path sdc_path parasitics corner_libs platform_dir
+
+    # ------------------------------------------------------------------------
+    # Design, libraries and parasitics
+    # ------------------------------------------------------------------------
+
+    if {![file exists $odb_path]} {
+        fail "database not found: $odb_path"
+    }
+    if {![dict exists $corner_libs $corner]} {
+        fail "flow/setup.tcl has no corner $corner"
+    }
+    read_db $odb_path
+    foreach lib [dict get $corner_libs $corner] {
+        read_liberty $lib
+    }
+
+    # Parasitics come after the constraints, because a load set after
+    # read_spef is timed wrongly until the SPEF is read again.
+    read_sdc $sdc_path
+
+    switch -- $parasitics {
+        spef {
+            set spef [setting CLOCK_SPEF_[string toupper $corner] ""]
+            if {$spef eq ""} {
+                set found [lsort [glob -nocomplain build/signoff/dmt_ec/parasitics/${corner}_*.spef]]
+                set spef [lindex $found 0]
+            }
+            if {$spef eq "" || ![file exists $spef]} {
+                fail "no SPEF for corner $corner (set CLOCK_SPEF_[string toupper $corner])"
+            }
+            set header [open $spef]
+            set divider /
+            while {[gets $header line] >= 0} {
+                if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+                    break
+                }
+            }
+            close $header
+            sta::set_path_divider $divider
+            read_spef $spef
+            set parasitics_source $spef
+        }
+        placement {
+            source $platform_dir/setRC.tcl
+            estimate_parasitics -placement
+            set parasitics_source "placement estimate"
+        }
+        none {
+            set parasitics_source "none, wires ideal"
+        }
+        default {
+            fail "CLOCK_PARASITICS must be spef, placement or none"
+        }
+    }
+
+    set_propagated_clock [all_clocks]
+
+    set clock_names {}
+    foreach clock [all_clocks] {
+        lappend clock_names [get_name $clock]
+    }
+
+    # ------------------------------------------------------------------------
+    # Slack per clock pair, with the derates of the constraints
+    # ------------------------------------------------------------------------
+
+    set timing {}
+    set crossing_ends {}
+    foreach launch $clock_names {
+        foreach capture $clock_names {
+            foreach {check delay} {setup max hold min} {
+                set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                    -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1]
+                if {[llength $ends] == 0} {
+                    continue
+                }
+                set worst 1e30
+                set total 0.0
+                foreach path_end $ends {
+                    set slack [get_property $path_end slack]
+                    set worst [expr {min($worst, $slack)}]
+                    if {$slack < 0} {
+                        set total [expr {$total + $slack}]
+                    }
+                    if {$check eq "setup" && $launch ne $capture} {
+                        dict set crossing_ends $launch $capture [$path_end pin] 1
+                    }
+                }
+                dict set timing $launch $capture $check [list [llength $ends] $worst $total]
+            }
+        }
+    }
+
+    # ------------------------------------------------------------------------
+    # Clock sinks
+    # ------------------------------------------------------------------------
+
+    # Insertion delay and skew are properties of the trees, so they are
+    # measured without the timing derates.
+    unset_timing_derate
+
+    # The divider registers feed the generated clock roots. They are clock
+    # generators on the port net, not sinks of a tree.
+    set generators {}
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated]} {
+            foreach source [get_property $clock sources] {
+                foreach pin [get_fanin -to $source -startpoints_only -flat -trace_arcs enabled] {
+                    if {[get_property $pin is_port]} {
+                        continue
+                    }
+                    dict set generators [get_full_name [get_cell -of_objects $pin]] 1
+                }
+            }
+        }
+    }
+
+    set arrival {}
+    set domain {}
+    set instance_sink {}
+    foreach pin [all_registers -clock_pins] {
+        set instance [get_full_name [get_cell -of_objects $pin]]
+        if {[dict exists $generators $instance]} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set clocks {}
+        foreach clock [get_property $pin clocks] {
+            lappend clocks [get_name $clock]
+        }
+        if {[llength $clocks] == 0} {
+            continue
+        }
+        dict set arrival $name [get_property $pin arrival_max_rise]
+        dict set domain $name $clocks
+        dict set instance_sink $instance $name
+    }
+
+    set trees {}
+    foreach clock_name $clock_names {
+        set values {}
+        dict for {name clocks} $domain {
+            if {$clock_name in $clocks} {
+                lappend values [dict get $arrival $name]
+            }
+        }
+        if {[llength $values] == 0} {
+            dict set trees $clock_name {0 0 0 0}
+            continue
+        }
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict set trees $clock_name [list [llength $values] $low $high $mean]
+    }
+
+    # ------------------------------------------------------------------------
+    # Skew between launch and capture trees
+    # ------------------------------------------------------------------------
+
+    # Every crossing endpoint is paired with each register of the launch
+    # clock in its fan-in, so every launch and capture pair of a crossing
+    # path is measured, not only the worst path to the endpoint.
+    set crossings {}
+    dict for {launch captures} $crossing_ends {
+        dict for {capture endpoints} $captures {
+            set worst -1.0
+            set worst_pair {}
+            set counted 0
+            foreach pin [dict keys $endpoints] {
+                if {[get_property $pin is_port]} {
+                    continue
+                }
+                set capture_instance [get_full_name [get_cell -of_objects $pin]]
+                if {![dict exists $instance_sink $capture_instance]} {
+                    continue
+                }
+                set capture_sink [dict get $instance_sink $capture_instance]
+                if {$capture ni [dict get $domain $capture_sink]} {
+                    continue
+                }
+                set capture_arrival [dict get $arrival $capture_sink]
+                incr counted
+                foreach start [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled] {
+                    if {[get_property $start is_port]} {
+                        continue
+                    }
+                    set start_instance [get_full_name [get_cell -of_objects $start]]
+                    if {![dict exists $instance_sink $start_instance]} {
+                        continue
+                    }
+                    set launch_sink [dict get $instance_sink $start_instance]
+                    if {$launch ni [dict get $domain $launch_sink]} {
+                        continue
+                    }
+                    set skew [expr {abs([dict get $arrival $launch_sink] - $capture_arrival)}]
+                    if {$skew > $worst} {
+                        set worst $skew
+                        set worst_pair [list $launch_sink $capture_sink]
+                    }
+                }
+            }
+            if {$worst >= 0} {
+                dict set crossings $launch $capture [list $counted $worst {*}$worst_pair]
+            }
+        }
+    }
+
+    # ------------------------------------------------------------------------
+    # Result
+    # ------------------------------------------------------------------------
+
+    set handle [open $result_path w]
+    puts $handle [list parasitics $parasitics_source clocks $clock_names \
+        trees $trees crossings $crossings timing $timing]
+    close $handle
+}
+
+if {[info exists ::env(CLOCK_CORNER)]} {
+    measure_corner $::env(CLOCK_CORNER) $::env(CLOCK_RESULT)
+    exit 0
+}
+
+# ============================================================================
+# Every corner
+# ============================================================================
+
+if {![file exists $odb_path]} {
+    fail "database not found: $odb_path"
+}
+file mkdir $work_dir
+set openroad [auto_execok openroad]
+if {$openroad eq ""} {
+    fail "openroad not found"
+}
+
+set results {}
+foreach corner $corners {
+    set result_path $work_dir/$corner.result
+    set log_path    $work_dir/$corner.log
+    file delete -force $result_path
+    set ::env(CLOCK_CORNER) $corner
+    set ::env(CLOCK_RESULT) $result_path
+    set status [catch {
+        exec {*}$openroad -no_init -no_splash -exit [file normalize [info script]] > $log_path 2>@1
+    }]
+    unset ::env(CLOCK_CORNER)
+    if {$status || ![file exists $result_path]} {
+        set reason [exec tail -3 $log_path]
+        fail "corner $corner could not be measured, see $log_path\n$reason"
+    }
+    set handle [open $result_path]
+    dict set results $corner [read $handle]
+    close $handle
+}
+
+# ----------------------------------------------------------------------------
+# Report and verdict
+# ----------------------------------------------------------------------------
+
+set lines {}
+set failures {}
+lappend lines "Clock trees of [file tail $odb_path], mode $mode_name ([file tail $sdc_path])"
+lappend lines ""
+lappend lines "Arrivals are late rise arrivals from the clk_core pin, without derates."
+lappend lines "The skew of a clock pair is the largest difference between the arrival at"
+lappend lines "a capture register and at any launch register in its fan-in."
+lappend lines [format "Limits: insertion delay %.2f ns, skew %.2f ns." $max_insertion $max_skew]
+
+dict for {corner result} $results {
+    lappend lines ""
+    lappend lines "Corner $corner, parasitics [dict get $result parasitics]"
+    lappend lines ""
+    lappend lines [format "  %-10s %7s %9s %9s %9s %9s" clock sinks "min (ns)" "max (ns)" "mean (ns)" "skew (ns)"]
+    dict for {clock tree} [dict get $result trees] {
+        lassign $tree count low high mean
+        if {$count == 0} {
+            lappend lines [format "  %-10s %7d %9s %9s %9s %9s" $clock 0 - - - -]
+            lappend failures "$corner: $clock reaches no flip-flop or macro"
+            continue
+        }
+        set skew [expr {$high - $low}]
+        lappend lines [format "  %-10s %7d %9.3f %9.3f %9.3f %9.3f" $clock $count $low $high $mean $skew]
+        if {$high > $max_insertion} {
+            lappend failures [format "%s: %s insertion delay %.3f ns exceeds %.2f ns" \
+                $corner $clock $high $max_insertion]
+        }
+        if {$skew > $max_skew} {
+            lappend failures [format "%s: %s skew %.3f ns exceeds %.2f ns" \
+                $corner $clock $skew $max_skew]
+        }
+    }
+
+    lappend lines ""
+    lappend lines [format "  %-10s %-10s %9s %9s  %s" launch capture endpoints "skew (ns)" "worst launch / capture"]
+    dict for {launch captures} [dict get $result crossings] {
+        dict for {capture crossing} $captures {
+            lassign $crossing count skew launch_pin capture_pin
+            lappend lines [format "  %-10s %-10s %9d %9.3f  %s / %s" \
+                $launch $capture $count $skew $launch_pin $capture_pin]
+            if {$skew > $max_skew} {
+                lappend failures [format "%s: skew %.3f ns from %s to %s exceeds %.2f ns" \
+                    $corner $skew $launch $capture $max_skew]
+            }
+        }
+    }
+
+    lappend lines ""
+    lappend lines [format "  %-10s %-10s %9s %10s %10s %10s %10s" launch capture endpoints \
+        "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+    dict for {launch captures} [dict get $result timing] {
+        dict for {capture checks} $captures {
+            set count 0
+            set figures ""
+            foreach check {setup hold} {
+                if {[dict exists $checks $check]} {
+                    lassign [dict get $checks $check] ends worst total
+                    set count [expr {max($count, $ends)}]
+                    append figures [format " %10.3f %10.3f" $worst $total]
+                } else {
+                    append figures [format " %10s %10s" - -]
+                }
+            }
+            lappend lines [format "  %-10s %-10s %9d%s" $launch $capture $count $figures]
+        }
+    }
+}
+
+lappend lines ""
+foreach failure $failures {
+    lappend lines "clock_report: FAIL: $failure"
+}
+if {[llength $failures] == 0} {
+    lappend lines "clock_report: PASS"
+}
+
+file mkdir [file dirname $report_path]
+set handle [open $report_path w]
+foreach line $lines {
+    puts $line
+    puts $handle $line
+}
+close $handle
+
+exit [expr {[llength $failures] ? 1 : 0}]

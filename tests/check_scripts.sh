@@ -1,0 +1,107 @@
+#!/usr/bin/env bash
+# =============================================================================
+# check_scripts.sh : every check script fails on its bad case
+# =============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+work=build/checks/cases
+mkdir -p "$work"
+
+passed=0
+failed=0
+
+# A case passes when the command fails and its output holds every expected
+# line fragment.
+expect_failure() {
+    local name="$1"
+    local expected="$2"
+    shift 2
+    local log="$work/$name.log"
+    if "$@" > "$log" 2>&1; then
+        echo "$name: FAIL: the script passed its bad case, see $log"
+        failed=$((failed + 1))
+        return
+    fi
+    local fragment
+    while IFS= read -r fragment; do
+        if ! grep -qF -- "$fragment" "$log"; then
+            echo "$name: FAIL: no \"$fragment\" in $log"
+            failed=$((failed + 1))
+            return
+        fi
+    done <<< "$expected"
+    echo "$name: failed as expected"
+    passed=$((passed + 1))
+}
+
+# -----------------------------------------------------------------------------
+# Four-state check
+# -----------------------------------------------------------------------------
+
+expect_failure xcheck_unreset_output \
+    "XCHECK FAIL: tone_ready is x" \
+    scripts/xcheck.sh --out "$work/xcheck" tests/cases/xcheck/unreset_ready.v
+
+expect_failure xcheck_missing_netlist \
+    "netlist not found" \
+    scripts/xcheck.sh --out "$work/xcheck" tests/cases/xcheck/absent.v
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+
+expect_failure scan_shift_dead_enable \
+    "SCAN FAIL: chain 5, bit 0" \
+    scripts/scan_shift.sh --report none --out "$work/scan_shift" \
+    tests/cases/scan_shift/dead_enable.v
+
+expect_failure scan_shift_wrong_length \
+    "chain 2 is 5 long" \
+    scripts/scan_shift.sh --report tests/cases/scan_shift/dead_enable_chains.txt \
+    --out "$work/scan_shift" tests/cases/scan_shift/dead_enable.v
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+clock_case() {
+    CLOCK_CASE_ODB="$work/unbalanced.odb" \
+        openroad -no_init -no_splash -exit tests/cases/clock_report/unbalanced.tcl || return 2
+    CLOCK_ODB="$work/unbalanced.odb" \
+    CLOCK_SDC=tests/cases/clock_report/unbalanced.sdc \
+    CLOCK_PARASITICS=none \
+    CLOCK_WORK="$work/clock_report" \
+        openroad -no_init -no_splash -exit scripts/clock_report.tcl
+}
+
+expect_failure clock_report_unbalanced \
+    "slow: clk_half insertion delay
+slow: skew
+from clk_core to clk_half exceeds 0.60 ns" \
+    clock_case
+
+expect_failure clock_report_missing_database \
+    "database not found" \
+    env CLOCK_ODB="$work/absent.odb" CLOCK_WORK="$work/clock_report" \
+    openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
+# -----------------------------------------------------------------------------
+# Floorplan figures
+# -----------------------------------------------------------------------------
+
+floorplan_case() {
+    FLOORPLAN_CASE_ODB="$work/square_outline.odb" \
+        openroad -no_init -no_splash -exit tests/cases/floorplan/square_outline.tcl || return 2
+    FLOORPLAN_ODB="$work/square_outline.odb" \
+    FLOORPLAN_REPORT="$work/floorplan_figures.txt" \
+        openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl
+}
+
+expect_failure floorplan_square_outline \
+    "outline aspect ratio 1.000 is outside 1.35 to 1.45" \
+    floorplan_case
+
+echo "check_scripts: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
