@@ -1,0 +1,19 @@
+// ============================================================================
+// ec_clock_gate.sv : wrapper of the kit clock gating cell
+// ============================================================================
+
+module ec_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule

@@ -1,0 +1,254 @@
+// ============================================================================
+// ec_clock_reset.sv : clock dividers, phase counter and reset release
+// ============================================================================
+
+module ec_clock_reset (
+  input  logic       clk_core,
+  input  logic       rst_n,
+  input  logic       div_align,
+  input  logic       scan_mode,
+  input  logic       restart,
+  output logic       core_clock,
+  output logic       half_clock,
+  output logic       qtr_clock,
+  output logic [1:0] phase,
+  output logic       sys_core_rst_n,
+  output logic       sys_half_rst_n,
+  output logic       dp_core_rst_n,
+  output logic       dp_half_rst_n,
+  output logic       dp_qtr_rst_n,
+  output logic       datapath_reset,
+  output logic       align_error
+);
+
+  logic       half_divider_q;
+  logic       qtr_divider_q;
+  logic       align_q;
+  logic [1:0] target_q;
+  logic [1:0] target_next;
+  logic [1:0] phase_q;
+  logic [1:0] phase_step;
+  logic [1:0] phase_next;
+  logic       in_reset;
+  logic       misaligned;
+  logic       odd_entry;
+  logic       release_window;
+  logic       aligned_edge;
+  logic       sync_rst_n;
+  logic       sys_clear_n;
+  logic       restart_q;
+  logic       datapath_ok;
+  logic       dp_clear_n_q;
+  logic       dp_clear_n;
+  logic       sys_release_q;
+  logic       dp_release_q;
+  logic       sys_core_held_q;
+  logic       sys_half_held_q;
+  logic       dp_core_held_q;
+  logic       dp_half_held_q;
+  logic       dp_qtr_held_q;
+  logic       align_pending_q;
+  logic       align_error_q;
+
+  // --------------------------------------------------------------------------
+  // Clock roots
+  // --------------------------------------------------------------------------
+
+  sg13g2_dlygate4sd1_1 u_core_delay (
+    .A (clk_core),
+    .X (core_clock)
+  );
+
+  sg13g2_mux2_2 u_half_mux (
+    .A0 (half_divider_q),
+    .A1 (core_clock),
+    .S  (scan_mode),
+    .X  (half_clock)
+  );
+
+  sg13g2_mux2_2 u_qtr_mux (
+    .A0 (qtr_divider_q),
+    .A1 (core_clock),
+    .S  (scan_mode),
+    .X  (qtr_clock)
+  );
+
+  // --------------------------------------------------------------------------
+  // Phase target and phase counter
+  // --------------------------------------------------------------------------
+
+  // The target jumps to phase 1 on div_align. In reset the phase counter
+  // follows it at once. After reset it only waits for the target, so a
+  // divided clock phase is stretched and never shortened.
+  always_comb begin
+    target_next = align_q ? 2'd1 : target_q + 2'd1;
+    phase_step  = phase_q + 2'd1;
+    if (in_reset || phase_step == target_next) begin
+      phase_next = target_next;
+    end else begin
+      phase_next = phase_q;
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    align_q  <= div_align;
+    target_q <= target_next;
+    phase_q  <= phase_next;
+  end
+
+  assign phase = phase_q;
+
+  // The dividers load the next phase that the phase counter takes, so the
+  // two never disagree. Their inputs come from the tree back to the root.
+  always_ff @(posedge clk_core) begin
+    half_divider_q <= ~phase_next[0];
+    qtr_divider_q  <= ~phase_next[1];
+  end
+
+  // Phase events
+  assign in_reset       = sys_core_held_q;
+  assign misaligned     = align_q & (target_q != 2'd0) & ~in_reset;
+  assign odd_entry      = phase_next[0] & ~phase_q[0];
+  assign release_window = phase_next == 2'd3;
+  assign aligned_edge   = (phase_q == 2'd3) & (phase_next == 2'd0);
+
+  // --------------------------------------------------------------------------
+  // Reset sources
+  // --------------------------------------------------------------------------
+
+  ec_sync u_reset_sync (
+    .clk   (core_clock),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (sync_rst_n)
+  );
+
+  // Internal clears follow rst_n in shift mode, because the synchronizer
+  // and the clear register are scan cells that toggle while shifting.
+  assign sys_clear_n = scan_mode ? rst_n : sync_rst_n;
+  assign dp_clear_n  = scan_mode ? rst_n : dp_clear_n_q;
+
+  // CTRL.RESTART is sampled at the end of phase 0 or 2
+  always_ff @(posedge core_clock or negedge sys_clear_n) begin
+    if (!sys_clear_n) begin
+      restart_q <= 1'b0;
+    end else if (!phase_q[0]) begin
+      restart_q <= restart;
+    end
+  end
+
+  assign datapath_ok = ~restart_q & ~misaligned;
+
+  always_ff @(posedge core_clock or negedge sys_clear_n) begin
+    if (!sys_clear_n) begin
+      dp_clear_n_q <= 1'b0;
+    end else begin
+      dp_clear_n_q <= datapath_ok;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Release requests
+  // --------------------------------------------------------------------------
+
+  // Set only when phase 3 is entered or held, so that the clk_half and
+  // clk_qtr reset registers first see them at the aligned edge.
+  always_ff @(posedge core_clock or negedge sys_clear_n) begin
+    if (!sys_clear_n) begin
+      sys_release_q <= 1'b0;
+      dp_release_q  <= 1'b0;
+    end else begin
+      if (release_window) begin
+        sys_release_q <= 1'b1;
+      end
+      if (!datapath_ok) begin
+        dp_release_q <= 1'b0;
+      end else if (release_window) begin
+        dp_release_q <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Domain reset registers
+  // --------------------------------------------------------------------------
+
+  // These registers store 1 in reset and drive the outputs inverted. When
+  // rst_n is low from power-up the first clock edge sets them, so every reset
+  // output falls once and also clears flip-flops behind a closed clock gate
+  // in simulation.
+  always_ff @(posedge core_clock or negedge sys_clear_n) begin
+    if (!sys_clear_n) begin
+      sys_core_held_q <= 1'b1;
+    end else if (aligned_edge) begin
+      sys_core_held_q <= ~sys_release_q;
+    end
+  end
+
+  always_ff @(posedge half_clock or negedge sys_clear_n) begin
+    if (!sys_clear_n) begin
+      sys_half_held_q <= 1'b1;
+    end else begin
+      sys_half_held_q <= ~sys_release_q;
+    end
+  end
+
+  always_ff @(posedge core_clock or negedge dp_clear_n) begin
+    if (!dp_clear_n) begin
+      dp_core_held_q <= 1'b1;
+    end else if (aligned_edge) begin
+      dp_core_held_q <= ~dp_release_q;
+    end
+  end
+
+  always_ff @(posedge half_clock or negedge dp_clear_n) begin
+    if (!dp_clear_n) begin
+      dp_half_held_q <= 1'b1;
+    end else begin
+      dp_half_held_q <= ~dp_release_q;
+    end
+  end
+
+  always_ff @(posedge qtr_clock or negedge dp_clear_n) begin
+    if (!dp_clear_n) begin
+      dp_qtr_held_q <= 1'b1;
+    end else begin
+      dp_qtr_held_q <= ~dp_release_q;
+    end
+  end
+
+  // Shift mode bypass
+  assign sys_core_rst_n = scan_mode ? rst_n : ~sys_core_held_q;
+  assign sys_half_rst_n = scan_mode ? rst_n : ~sys_half_held_q;
+  assign dp_core_rst_n  = scan_mode ? rst_n : ~dp_core_held_q;
+  assign dp_half_rst_n  = scan_mode ? rst_n : ~dp_half_held_q;
+  assign dp_qtr_rst_n   = scan_mode ? rst_n : ~dp_qtr_held_q;
+
+  // Datapath reset state for STATUS, a clk_half register
+  assign datapath_reset = dp_half_held_q;
+
+  // --------------------------------------------------------------------------
+  // Alignment error
+  // --------------------------------------------------------------------------
+
+  // align_error is held for one clk_half cycle from the start of phase 1 or
+  // 3, so that the register file samples it exactly once.
+  always_ff @(posedge core_clock or negedge sys_clear_n) begin
+    if (!sys_clear_n) begin
+      align_pending_q <= 1'b0;
+      align_error_q   <= 1'b0;
+    end else begin
+      if (misaligned) begin
+        align_pending_q <= 1'b1;
+      end else if (odd_entry) begin
+        align_pending_q <= 1'b0;
+      end
+      if (odd_entry) begin
+        align_error_q <= align_pending_q;
+      end
+    end
+  end
+
+  assign align_error = align_error_q;
+
+endmodule

@@ -1,0 +1,71 @@
+// ============================================================================
+// ec_sram.sv : registered wrapper of one 256x64 SRAM macro
+// ============================================================================
+
+module ec_sram (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        req,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  output logic [63:0] rdata
+);
+
+  logic        write_q;
+  logic        read_q;
+  logic        read_pending_q;
+  logic [7:0]  addr_q;
+  logic [63:0] wdata_q;
+  logic [63:0] wmask_q;
+  logic [63:0] macro_dout;
+
+  // Request capture
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_q        <= 1'b0;
+      read_q         <= 1'b0;
+      read_pending_q <= 1'b0;
+    end else begin
+      write_q        <= req & write;
+      read_q         <= req & ~write;
+      read_pending_q <= read_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q  <= addr;
+    wdata_q <= wdata;
+    wmask_q <= wmask;
+  end
+
+  // Macro
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_ram (
+    .A_CLK       (clk),
+    .A_MEN       (write_q | read_q),
+    .A_WEN       (write_q),
+    .A_REN       (read_q),
+    .A_ADDR      (addr_q),
+    .A_DIN       (wdata_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        (wmask_q),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // Read data register
+  always_ff @(posedge clk) begin
+    if (read_pending_q) begin
+      rdata <= macro_dout;
+    end
+  end
+
+endmodule
