@@ -5,7 +5,7 @@
 package ec_pkg;
 
   // Correction FIR
-  parameter int FIR_TAPS = 24;
+  parameter int FIR_TAPS = 16;
 
   // Symbol timing
   parameter int TONE_PAIRS         = 513;
