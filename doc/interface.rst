@@ -213,9 +213,10 @@ history store                         first tone of a symbol until the pass
                                       has finished reading that store.
 Engine write and reader read on one   Never meet: a pass does not start on
 replica buffer                        a buffer that is being played.
-rx_sym that ends a window while an    The new window closes the old one. The
-older window is open                  old window's remaining tones are not
-                                      expected.
+rx_sym while a window is open         The end of the receive symbol closes
+                                      the window. Its remaining tones are not
+                                      expected, and a new window opens only
+                                      for a cancelled symbol with ADAPT 1.
 Error tone in the cycle a window      The window opens first, so the tone is
 opens                                 E[0] of the new window.
 CTRL.RESTART and any transfer         The transfer is ignored, and tone_ready

@@ -470,7 +470,9 @@ The replica reader tags every receive symbol with the tag of the buffer it
 played, or marks it uncancelled. When receive symbol n ends (at the next
 rx_sym), CTRL.ADAPT is 1 and symbol n was cancelled, the LMS opens the
 window of tag n. The next 1,024 error tones are E[0] to E[1023] of that
-symbol, and the window then closes. A new window closes the previous one.
+symbol, and the window then closes. The end of every receive symbol closes
+the open window, whether or not it opens a new one, so error tones are
+never applied across a receive symbol that was not cancelled.
 
 * Error tone k is applied only while tone k of the next symbol with the
   same history store (symbol n+2) has not been written. Otherwise it is
@@ -625,7 +627,8 @@ engine_busy, locked                    fft,       regs        clk_core
 sym_pending[1:0], sym_oldest,          intake     fft, lms    clk_core
 sym_tag0[1:0], sym_tag1[1:0],
 bank_count0[10:0], bank_count1[10:0]
-last_tone, last_tone_bank              intake     counters    clk_core
+last_tone, last_tone_tag[1:0]          intake     counters    clk_core
+sym_valid[1:0]                         intake     lms         clk_core
 hist_release[1:0]                      fft        intake      clk_core
 pass_hist_req, pass_hist_bank,         fft        intake      clk_core
 pass_hist_addr[7:0]
@@ -641,6 +644,13 @@ lms_open_index0[9:0],
 lms_open_index1[9:0]
 pass_start, pass_done, pass_buffer,    fft        reader,     clk_core
 pass_tag[1:0]                                     counters
+datapath_reset                         clock_     regs        clk_core
+                                       reset
+rx_sym_q                               subtract   reader      clk_qtr
+played_data[15:0], played_load,        reader     interp      clk_core
+interp_clear
+replica_data[15:0]                     interp     subtract    clk_qtr
+fir_data[15:0]                         fir        subtract    clk_core
 playing[1:0]                           reader     fft         clk_core
 repl_wr_req[3:0], repl_wr_addr[7:0],   fft        reader      clk_core
 repl_wr_data[63:0]
