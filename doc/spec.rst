@@ -410,11 +410,13 @@ idle, and the reader is not playing the target buffer. Its phases are:
    two replica macros of the buffer, with I and Q reordered into sample
    order. IFFT word {a[m+1], a[m]} for m = 2w becomes replica word w.
 
-The butterfly loop has 11 cycles from read request to write request: the
-three cycles of the store, a transport register, the twiddle and operand
-registers, the two partial-product stages of the 16x17 multiply, the sum,
-and the add and scale of the butterfly. A stage therefore takes 512 + 10
-cycles.
+The butterfly loop has 13 cycles from read request to write request: the
+three cycles of the store, a transport register, the six stages of the
+complex multiplier (operands, slice products, slice sums, slice pairs,
+join, rounding) and the add and scale of the butterfly. The multiplier
+cuts the data operand into four slices, so that each partial product is
+16x5 bits and meets the slow corner with margin. A stage therefore takes
+512 + 12 cycles.
 
 5.2 Cycle budget
 ----------------
@@ -427,14 +429,14 @@ The last tone of symbol n leads the first receive sample of symbol n by
 =================  ===========================================  =======
 Phase              Work                                          Cycles
 =================  ===========================================  =======
-Tone phase         513 pairs at 4 cycles, plus fill              2,066
-IFFT               10 stages x (512 + 10 drain)                  5,220
+Tone phase         513 pairs at 4 cycles, plus fill              2,072
+IFFT               10 stages x (512 + 12 drain)                  5,240
 Output pass        512 words, one per cycle                      520
 Start alignment    waiting for phase 0                           0 to 3
-Total                                                            7,806 to 7,809
+Total                                                            7,832 to 7,835
 =================  ===========================================  =======
 
-The margin is about 3,790 cycles (33% of 11,600). The workload measures the
+The margin is about 3,765 cycles (32% of 11,600). The workload measures the
 longest time from a symbol's last accepted tone to its replica complete
 (REPLICA_LATENCY) against 12,000, and the longest interval between two
 consecutive completions (REPLICA_CYCLES) against 35,328.

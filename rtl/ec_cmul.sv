@@ -35,73 +35,93 @@ module ec_cmul (
   // Partial products
   // --------------------------------------------------------------------------
 
-  // Each 16x17 product is split at bit 8 of the data operand. The low byte is
-  // taken unsigned and the upper nine bits signed, so the two registered
-  // halves recombine as high * 256 + low.
-  logic signed [8:0]  data_i_low;
-  logic signed [8:0]  data_q_low;
-  logic signed [8:0]  data_i_high;
-  logic signed [8:0]  data_q_high;
+  // The data operand is cut into four slices at bits 4, 8 and 12. The lower
+  // three are taken unsigned and the top one signed, so the products
+  // recombine as the sum of slice n shifted left by 4n.
+  logic signed [4:0] slice_i [4];
+  logic signed [4:0] slice_q [4];
 
-  assign data_i_low  = $signed({1'b0, operand_data_i[7:0]});
-  assign data_q_low  = $signed({1'b0, operand_data_q[7:0]});
-  assign data_i_high = operand_data_i[16:8];
-  assign data_q_high = operand_data_q[16:8];
+  always_comb begin
+    for (int slice = 0; slice < 3; slice++) begin
+      slice_i[slice] = {1'b0, operand_data_i[4 * slice +: 4]};
+      slice_q[slice] = {1'b0, operand_data_q[4 * slice +: 4]};
+    end
+    slice_i[3] = operand_data_i[16:12];
+    slice_q[3] = operand_data_q[16:12];
+  end
 
   logic               partial_tone;
-  logic signed [24:0] ii_low;
-  logic signed [24:0] ii_high;
-  logic signed [24:0] qq_low;
-  logic signed [24:0] qq_high;
-  logic signed [24:0] iq_low;
-  logic signed [24:0] iq_high;
-  logic signed [24:0] qi_low;
-  logic signed [24:0] qi_high;
+  logic signed [20:0] ii [4];
+  logic signed [20:0] qq [4];
+  logic signed [20:0] iq [4];
+  logic signed [20:0] qi [4];
 
   always_ff @(posedge clk) begin
     partial_tone <= operand_tone;
-    ii_low       <= 25'(operand_coef_i) * 25'(data_i_low);
-    ii_high      <= 25'(operand_coef_i) * 25'(data_i_high);
-    qq_low       <= 25'(operand_coef_q) * 25'(data_q_low);
-    qq_high      <= 25'(operand_coef_q) * 25'(data_q_high);
-    iq_low       <= 25'(operand_coef_i) * 25'(data_q_low);
-    iq_high      <= 25'(operand_coef_i) * 25'(data_q_high);
-    qi_low       <= 25'(operand_coef_q) * 25'(data_i_low);
-    qi_high      <= 25'(operand_coef_q) * 25'(data_i_high);
+    for (int slice = 0; slice < 4; slice++) begin
+      ii[slice] <= 21'(operand_coef_i) * 21'(slice_i[slice]);
+      qq[slice] <= 21'(operand_coef_q) * 21'(slice_q[slice]);
+      iq[slice] <= 21'(operand_coef_i) * 21'(slice_q[slice]);
+      qi[slice] <= 21'(operand_coef_q) * 21'(slice_i[slice]);
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Real and imaginary parts of each half
+  // Real and imaginary parts of each slice
   // --------------------------------------------------------------------------
 
-  // The upper and lower halves are summed apart and joined in the next
-  // stage, which keeps each stage to one carry chain.
-  logic signed [25:0] round_constant;
-  logic               join_tone;
-  logic signed [25:0] high_i;
-  logic signed [25:0] high_q;
-  logic signed [25:0] low_i;
-  logic signed [25:0] low_q;
-
-  assign round_constant = partial_tone ? 26'sd128 : 26'sd16384;
+  logic               slice_tone;
+  logic signed [21:0] slice_sum_i [4];
+  logic signed [21:0] slice_sum_q [4];
 
   always_ff @(posedge clk) begin
-    join_tone <= partial_tone;
-    high_i    <= 26'(ii_high) - 26'(qq_high);
-    high_q    <= 26'(iq_high) + 26'(qi_high);
-    low_i     <= 26'(ii_low) - 26'(qq_low) + round_constant;
-    low_q     <= 26'(iq_low) + 26'(qi_low) + round_constant;
+    slice_tone <= partial_tone;
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_sum_i[slice] <= 22'(ii[slice]) - 22'(qq[slice]);
+      slice_sum_q[slice] <= 22'(iq[slice]) + 22'(qi[slice]);
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Join, shift and saturation
+  // Slice pairs
   // --------------------------------------------------------------------------
 
+  // The rounding constant goes into the lower pair, where it costs no extra
+  // carry chain.
+  logic signed [26:0] round_constant;
+  logic               pair_tone;
+  logic signed [26:0] low_i;
+  logic signed [26:0] low_q;
+  logic signed [26:0] high_i;
+  logic signed [26:0] high_q;
+
+  assign round_constant = slice_tone ? 27'sd128 : 27'sd16384;
+
+  always_ff @(posedge clk) begin
+    pair_tone <= slice_tone;
+    low_i     <= 27'(slice_sum_i[0]) + (27'(slice_sum_i[1]) <<< 4) + round_constant;
+    low_q     <= 27'(slice_sum_q[0]) + (27'(slice_sum_q[1]) <<< 4) + round_constant;
+    high_i    <= 27'(slice_sum_i[2]) + (27'(slice_sum_i[3]) <<< 4);
+    high_q    <= 27'(slice_sum_q[2]) + (27'(slice_sum_q[3]) <<< 4);
+  end
+
+  // --------------------------------------------------------------------------
+  // Join and shift
+  // --------------------------------------------------------------------------
+
+  logic               join_tone;
   logic signed [25:0] sum_i;
   logic signed [25:0] sum_q;
 
-  assign sum_i = 26'(((34'(high_i) <<< 8) + 34'(low_i)) >>> 8);
-  assign sum_q = 26'(((34'(high_q) <<< 8) + 34'(low_q)) >>> 8);
+  always_ff @(posedge clk) begin
+    join_tone <= pair_tone;
+    sum_i     <= 26'(((35'(high_i) <<< 8) + 35'(low_i)) >>> 8);
+    sum_q     <= 26'(((35'(high_q) <<< 8) + 35'(low_q)) >>> 8);
+  end
+
+  // --------------------------------------------------------------------------
+  // Saturation
+  // --------------------------------------------------------------------------
 
   // Tone products keep bits 23:8 of the full sum with saturation. Twiddle
   // products keep bits 32:15 unsaturated, which hold every rotation of a
@@ -125,7 +145,7 @@ module ec_cmul (
     end
   end
 
-  // Product register, four cycles after the operands are presented
+  // Product register, six cycles after the operands are presented
   always_ff @(posedge clk) begin
     product_i <= join_tone ? tone_i : sum_i[24:7];
     product_q <= join_tone ? tone_q : sum_q[24:7];

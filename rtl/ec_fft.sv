@@ -57,7 +57,7 @@ module ec_fft
   // Reads are loaded on even and writes on odd steps, so the two alternate at
   // the stores. A stage lasts until its last write has been presented, which
   // drains the butterfly loop before the next stage reads the same words.
-  localparam logic [9:0] STAGE_LAST   = 10'd521;
+  localparam logic [9:0] STAGE_LAST   = 10'd523;
   localparam logic [9:0] OUTPUT_LAST  = 10'd518;
   localparam logic [9:0] LAST_PAIR    = 10'(TONE_PAIRS - 1);
 
@@ -132,7 +132,7 @@ module ec_fft
         end
 
         STATE_TONE: begin
-          if (phase == PHASE_1 && store_valid && store_pair == LAST_PAIR) begin
+          if (phase == PHASE_3 && store_valid && store_pair == LAST_PAIR) begin
             state <= STATE_IFFT;
             stage <= 4'd0;
             step  <= 10'd0;
@@ -185,9 +185,10 @@ module ec_fft
 
   // Pair k moves one stage per four cycles at the end of phase 0: fetch
   // (reads presented in phase 1), product (words captured in phase 1, tone
-  // products in phases 2 and 3), split (A and B, twiddle product in phase 0),
-  // combine (butterfly in phase 0) and store (Z[k] written in phase 2 and
-  // Z[1024-k] in phase 3).
+  // products in phases 2 and 3), hold (Y[k] held in phase 0), split (A and B
+  // in phase 1, twiddle product in phase 0), rotate (twiddle product in
+  // flight) and store (butterfly in phase 2, Z[k] written in phase 0 and
+  // Z[1024-k] in phase 1).
   logic       tone_advance;
   logic [9:0] issue_pair;
   logic       issue_active;
@@ -195,10 +196,14 @@ module ec_fft
   logic [9:0] fetch_pair;
   logic       product_valid;
   logic [9:0] product_pair;
+  logic       hold_valid;
+  logic [9:0] hold_pair;
   logic       split_valid;
   logic [9:0] split_pair;
-  logic       combine_valid;
-  logic [9:0] combine_pair;
+  logic       split_first;
+  logic       split_last;
+  logic       rotate_valid;
+  logic [9:0] rotate_pair;
 
   assign tone_advance = tone_phase && (phase == PHASE_0);
 
@@ -210,10 +215,14 @@ module ec_fft
       fetch_pair    <= 10'd0;
       product_valid <= 1'b0;
       product_pair  <= 10'd0;
+      hold_valid    <= 1'b0;
+      hold_pair     <= 10'd0;
       split_valid   <= 1'b0;
       split_pair    <= 10'd0;
-      combine_valid <= 1'b0;
-      combine_pair  <= 10'd0;
+      split_first   <= 1'b0;
+      split_last    <= 1'b0;
+      rotate_valid  <= 1'b0;
+      rotate_pair   <= 10'd0;
       store_valid   <= 1'b0;
       store_pair    <= 10'd0;
     end else if (start_request) begin
@@ -221,8 +230,9 @@ module ec_fft
       issue_active  <= 1'b1;
       fetch_valid   <= 1'b0;
       product_valid <= 1'b0;
+      hold_valid    <= 1'b0;
       split_valid   <= 1'b0;
-      combine_valid <= 1'b0;
+      rotate_valid  <= 1'b0;
       store_valid   <= 1'b0;
     end else if (tone_advance) begin
       issue_pair    <= issue_pair + 10'd1;
@@ -231,12 +241,16 @@ module ec_fft
       fetch_pair    <= issue_pair;
       product_valid <= fetch_valid;
       product_pair  <= fetch_pair;
-      split_valid   <= product_valid;
-      split_pair    <= product_pair;
-      combine_valid <= split_valid;
-      combine_pair  <= split_pair;
-      store_valid   <= combine_valid;
-      store_pair    <= combine_pair;
+      hold_valid    <= product_valid;
+      hold_pair     <= product_pair;
+      split_valid   <= hold_valid;
+      split_pair    <= hold_pair;
+      split_first   <= (hold_pair == 10'd0);
+      split_last    <= (hold_pair == LAST_PAIR);
+      rotate_valid  <= split_valid;
+      rotate_pair   <= split_pair;
+      store_valid   <= rotate_valid;
+      store_pair    <= rotate_pair;
     end
   end
 
@@ -369,7 +383,7 @@ module ec_fft
   assign operand_count = 8'((step - 10'd5) >> 1);
   assign operand_bank  = ^operand_count;
 
-  assign write_count   = 8'((step - 10'd11) >> 1);
+  assign write_count   = 8'((step - 10'd13) >> 1);
   assign write_bank    = ^write_count;
   assign write_first   = butterfly_address(write_count, stage);
   assign write_second  = partner_address(write_first, stage);
@@ -382,7 +396,7 @@ module ec_fft
   assign read_slot      = ifft_phase && !step[0] && !step[9];
   assign transport_slot = ifft_phase && !step[0] && step >= 10'd4 && step <= 10'd514;
   assign result_slot    = ifft_phase && !step[0];
-  assign write_slot     = ifft_phase && step[0] && step >= 10'd11;
+  assign write_slot     = ifft_phase && step[0] && step >= 10'd13;
 
   // ==========================================================================
   // Transport registers
@@ -497,19 +511,20 @@ module ec_fft
   );
 
   // The companion operand (A of the split step, a[p] of a butterfly) is
-  // delayed by the four-cycle multiplier latency.
-  logic [3:0][33:0] companion_line;
+  // delayed by the six-cycle multiplier latency.
+  logic [5:0][33:0] companion_line;
 
   always_ff @(posedge gated_clock) begin
-    companion_line <= {companion_line[2:0], companion_i, companion_q};
+    companion_line <= {companion_line[4:0], companion_i, companion_q};
   end
 
   // ==========================================================================
   // Split step
   // ==========================================================================
 
-  // Y[k] is held from phase 2. P = Y[1024-k] arrives in phase 3, is 0 for
-  // k = 0 and is Y[512] itself for k = 512.
+  // Y[k] is held from phase 0. P = Y[1024-k] arrives in phase 1, is 0 for
+  // k = 0 and is Y[512] itself for k = 512. Both cases are decoded one stage
+  // ahead to keep the pair compare out of the sum path.
   logic signed [15:0] held_i;
   logic signed [15:0] held_q;
   logic signed [16:0] own_i;
@@ -518,19 +533,19 @@ module ec_fft
   logic signed [16:0] partner_q;
 
   always_ff @(posedge gated_clock) begin
-    if (tone_phase && phase == PHASE_2) begin
+    if (tone_phase && phase == PHASE_0) begin
       held_i <= product_i[15:0];
       held_q <= product_q[15:0];
     end
   end
 
-  assign own_i     = (split_pair == LAST_PAIR) ? 17'(product_i) : 17'(held_i);
-  assign own_q     = (split_pair == LAST_PAIR) ? 17'(product_q) : 17'(held_q);
-  assign partner_i = (split_pair == 10'd0) ? 17'sd0 : 17'(product_i);
-  assign partner_q = (split_pair == 10'd0) ? 17'sd0 : 17'(product_q);
+  assign own_i     = split_last ? 17'(product_i) : 17'(held_i);
+  assign own_q     = split_last ? 17'(product_q) : 17'(held_q);
+  assign partner_i = split_first ? 17'sd0 : 17'(product_i);
+  assign partner_q = split_first ? 17'sd0 : 17'(product_q);
 
   always_ff @(posedge gated_clock) begin
-    if (tone_phase && phase == PHASE_3) begin
+    if (tone_phase && phase == PHASE_1) begin
       split_sum_i        <= own_i + partner_i;
       split_sum_q        <= own_q - partner_q;
       split_difference_i <= own_i - partner_i;
@@ -569,8 +584,8 @@ module ec_fft
   logic signed [18:0] sum2_q;
 
   assign split_mode   = tone_phase;
-  assign base_i       = 19'($signed(companion_line[3][33:17]));
-  assign base_q       = 19'($signed(companion_line[3][16:0]));
+  assign base_i       = 19'($signed(companion_line[5][33:17]));
+  assign base_q       = 19'($signed(companion_line[5][16:0]));
   assign other_i      = split_mode ? 19'(product_q) : 19'(product_i);
   assign other_q      = split_mode ? 19'(product_i) : 19'(product_q);
   assign minuend_q    = split_mode ? other_q : base_q;
@@ -594,7 +609,7 @@ module ec_fft
   end
 
   always_ff @(posedge gated_clock) begin
-    if ((tone_phase && phase == PHASE_1) || result_slot) begin
+    if ((tone_phase && phase == PHASE_3) || result_slot) begin
       first_out1 <= out1;
       first_out2 <= out2;
     end
@@ -616,16 +631,16 @@ module ec_fft
   logic [63:0] stage_first;
   logic [63:0] stage_second;
 
-  // Z[k] is loaded in phase 1 and Z[1024-k] in phase 2, each as a 32-bit
+  // Z[k] is loaded in phase 3 and Z[1024-k] in phase 0, each as a 32-bit
   // masked write of a[bitrev10(k)]
   always_comb begin
     tone_write  = 1'b0;
     tone_sample = bit_reverse(store_pair);
     tone_value  = out1;
-    if (tone_phase && phase == PHASE_1 && store_valid) begin
+    if (tone_phase && phase == PHASE_3 && store_valid) begin
       tone_write = 1'b1;
     end
-    if (tone_phase && phase == PHASE_2 && store_valid && store_pair != 10'd0 && store_pair != LAST_PAIR) begin
+    if (tone_phase && phase == PHASE_0 && store_valid && store_pair != 10'd0 && store_pair != LAST_PAIR) begin
       tone_write  = 1'b1;
       tone_sample = bit_reverse(10'd0 - store_pair);
       tone_value  = first_out2;
