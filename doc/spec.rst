@@ -652,7 +652,7 @@ rx_sym_q                               subtract   reader      clk_qtr
 played_data[15:0], played_load,        reader     interp      clk_core
 interp_clear
 replica_data[15:0]                     interp     subtract    clk_qtr
-fir_data[15:0]                         fir        subtract    clk_core
+fir_data[15:0]                         fir        subtract    clk_qtr
 playing[1:0]                           reader     fft         clk_core
 repl_wr_req[3:0], repl_wr_addr[7:0],   fft        reader      clk_core
 repl_wr_data[63:0]

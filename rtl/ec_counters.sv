@@ -39,14 +39,29 @@ module ec_counters (
   logic [EVENTS-1:0] event_in;
   logic [EVENTS-1:0] event_clear;
   logic [EVENTS-1:0] event_held_q;
-  logic [31:0]       event_count_q [EVENTS];
+  logic [EVENTS-1:0] event_step;
+  logic [15:0]       event_low_q [EVENTS];
+  logic [15:0]       event_high_q [EVENTS];
+  logic [EVENTS-1:0] event_low_full_q;
+  logic [EVENTS-1:0] event_high_full_q;
 
+  logic [15:0]       interval_low_q;
+  logic [15:0]       interval_high_q;
+  logic              interval_low_full_q;
+  logic              interval_high_full_q;
+  logic              interval_step;
   logic [31:0]       interval_q;
   logic              interval_started_q;
   logic [31:0]       interval_sample;
   logic [31:0]       interval_held_q;
   logic [31:0]       interval_candidate;
 
+  logic [15:0]       elapsed_low_q [4];
+  logic [15:0]       elapsed_high_q [4];
+  logic [3:0]        elapsed_low_full_q;
+  logic [3:0]        elapsed_high_full_q;
+  logic [3:0]        elapsed_load;
+  logic [3:0]        elapsed_step;
   logic [31:0]       elapsed_q [4];
   logic [3:0]        armed_q;
   logic [31:0]       latency_sample;
@@ -60,6 +75,10 @@ module ec_counters (
   assign sample = ~phase[0];
   assign clear  = sample ? counter_clear : 7'd0;
 
+  // Every count is kept as two 16-bit halves with registered all-ones flags,
+  // so that no carry or saturation test runs through 32 bits in one cycle.
+  // The high half steps in the same cycle as the low half wraps.
+
   // --------------------------------------------------------------------------
   // Event counters
   // --------------------------------------------------------------------------
@@ -67,43 +86,69 @@ module ec_counters (
   assign event_in    = {applied_event, pass_done, stray_event, late_event, miss_event};
   assign event_clear = {clear[6], clear[3], clear[2], clear[1], clear[0]};
 
+  assign event_step = {EVENTS{sample}} & (event_in | event_held_q) & ~(event_low_full_q & event_high_full_q);
+
   always_ff @(posedge clk or negedge sys_core_rst_n) begin
     if (!sys_core_rst_n) begin
-      event_held_q <= '0;
+      event_held_q      <= '0;
+      event_low_full_q  <= '0;
+      event_high_full_q <= '0;
       for (int index = 0; index < EVENTS; index++) begin
-        event_count_q[index] <= 32'd0;
+        event_low_q[index]  <= 16'd0;
+        event_high_q[index] <= 16'd0;
       end
     end else begin
       event_held_q <= event_in;
       for (int index = 0; index < EVENTS; index++) begin
         if (event_clear[index]) begin
-          event_count_q[index] <= 32'd0;
-        end else if (sample && (event_in[index] || event_held_q[index]) && !(&event_count_q[index])) begin
-          event_count_q[index] <= event_count_q[index] + 32'd1;
+          event_low_q[index]       <= 16'd0;
+          event_high_q[index]      <= 16'd0;
+          event_low_full_q[index]  <= 1'b0;
+          event_high_full_q[index] <= 1'b0;
+        end else if (event_step[index]) begin
+          event_low_q[index]      <= event_low_q[index] + 16'd1;
+          event_low_full_q[index] <= (event_low_q[index] == 16'hFFFE);
+          if (event_low_full_q[index]) begin
+            event_high_q[index]      <= event_high_q[index] + 16'd1;
+            event_high_full_q[index] <= (event_high_q[index] == 16'hFFFE);
+          end
         end
       end
     end
   end
 
-  assign miss_count    = event_count_q[0];
-  assign late_count    = event_count_q[1];
-  assign stray_count   = event_count_q[2];
-  assign replica_count = event_count_q[3];
-  assign applied_count = event_count_q[4];
+  assign miss_count    = {event_high_q[0], event_low_q[0]};
+  assign late_count    = {event_high_q[1], event_low_q[1]};
+  assign stray_count   = {event_high_q[2], event_low_q[2]};
+  assign replica_count = {event_high_q[3], event_low_q[3]};
+  assign applied_count = {event_high_q[4], event_low_q[4]};
 
   // --------------------------------------------------------------------------
   // Longest interval between completions
   // --------------------------------------------------------------------------
 
+  assign interval_step = ~(interval_low_full_q & interval_high_full_q);
+
   always_ff @(posedge clk or negedge sys_core_rst_n) begin
     if (!sys_core_rst_n) begin
-      interval_q         <= 32'd0;
-      interval_started_q <= 1'b0;
+      interval_low_q       <= 16'd0;
+      interval_high_q      <= 16'd0;
+      interval_low_full_q  <= 1'b0;
+      interval_high_full_q <= 1'b0;
+      interval_started_q   <= 1'b0;
     end else begin
       if (pass_done) begin
-        interval_q <= 32'd1;
-      end else if (!(&interval_q)) begin
-        interval_q <= interval_q + 32'd1;
+        interval_low_q       <= 16'd1;
+        interval_high_q      <= 16'd0;
+        interval_low_full_q  <= 1'b0;
+        interval_high_full_q <= 1'b0;
+      end else if (interval_step) begin
+        interval_low_q      <= interval_low_q + 16'd1;
+        interval_low_full_q <= (interval_low_q == 16'hFFFE);
+        if (interval_low_full_q) begin
+          interval_high_q      <= interval_high_q + 16'd1;
+          interval_high_full_q <= (interval_high_q == 16'hFFFE);
+        end
       end
       if (clear[4]) begin
         interval_started_q <= 1'b0;
@@ -113,6 +158,7 @@ module ec_counters (
     end
   end
 
+  assign interval_q         = {interval_high_q, interval_low_q};
   assign interval_sample    = (pass_done && interval_started_q) ? interval_q : 32'd0;
   assign interval_candidate = interval_sample | interval_held_q;
 
@@ -152,12 +198,26 @@ module ec_counters (
     end
   end
 
+  for (genvar tag = 0; tag < 4; tag++) begin : g_elapsed
+    assign elapsed_load[tag] = last_tone && last_tone_tag == 2'(tag);
+    assign elapsed_step[tag] = armed_q[tag] && !(elapsed_low_full_q[tag] && elapsed_high_full_q[tag]);
+    assign elapsed_q[tag]    = {elapsed_high_q[tag], elapsed_low_q[tag]};
+  end
+
   always_ff @(posedge clk) begin
     for (int tag = 0; tag < 4; tag++) begin
-      if (last_tone && last_tone_tag == 2'(tag)) begin
-        elapsed_q[tag] <= 32'd4;
-      end else if (armed_q[tag] && !(&elapsed_q[tag])) begin
-        elapsed_q[tag] <= elapsed_q[tag] + 32'd1;
+      if (elapsed_load[tag]) begin
+        elapsed_low_q[tag]       <= 16'd4;
+        elapsed_high_q[tag]      <= 16'd0;
+        elapsed_low_full_q[tag]  <= 1'b0;
+        elapsed_high_full_q[tag] <= 1'b0;
+      end else if (elapsed_step[tag]) begin
+        elapsed_low_q[tag]      <= elapsed_low_q[tag] + 16'd1;
+        elapsed_low_full_q[tag] <= (elapsed_low_q[tag] == 16'hFFFE);
+        if (elapsed_low_full_q[tag]) begin
+          elapsed_high_q[tag]      <= elapsed_high_q[tag] + 16'd1;
+          elapsed_high_full_q[tag] <= (elapsed_high_q[tag] == 16'hFFFE);
+        end
       end
     end
   end

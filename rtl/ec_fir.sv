@@ -18,8 +18,9 @@ module ec_fir
 );
 
   localparam int LANES       = FIR_TAPS / 4;
-  localparam int LANE_WIDTH  = 32 + $clog2(LANES);
-  localparam int HIGH_WIDTH  = 17 + $clog2(FIR_TAPS);
+  localparam int DEPTH       = FIR_TAPS - 1;
+  localparam int LOW_WIDTH   = 21;
+  localparam int HIGH_WIDTH  = 23;
   localparam int QUIET_LIMIT = FIR_TAPS + 3;
   localparam int QUIET_WIDTH = $clog2(QUIET_LIMIT + 1);
 
@@ -27,26 +28,33 @@ module ec_fir
   logic [1:0]              slot;
   logic                    sample_cycle;
   logic                    sum_start;
+  logic                    round_cycle;
   logic                    tap_active;
   logic [QUIET_WIDTH-1:0]  quiet_count;
   logic                    gate_enable;
   logic                    fir_clock;
-  logic [15:0]             history [FIR_TAPS];
+  logic [15:0]             history [DEPTH];
   logic signed [15:0]      lane_tap [LANES];
   logic signed [15:0]      lane_coef [LANES];
   logic signed [15:0]      operand_tap [LANES];
   logic signed [15:0]      operand_coef [LANES];
   logic signed [23:0]      partial_low [LANES];
   logic signed [23:0]      partial_high [LANES];
-  logic signed [31:0]      product [LANES];
-  logic [LANE_WIDTH-1:0]   lane_total;
-  logic [LANE_WIDTH-1:0]   lane_sum;
-  logic [14:0]             acc_low;
-  logic                    acc_carry;
+  logic [15:0]             field_low [LANES];
+  logic signed [17:0]      field_high [LANES];
+  logic [LOW_WIDTH-1:0]    slot_low_total;
+  logic [HIGH_WIDTH-1:0]   slot_high_total;
+  logic [LOW_WIDTH-1:0]    slot_low;
+  logic [HIGH_WIDTH-1:0]   slot_high;
+  logic [15:0]             newest_low;
+  logic [HIGH_WIDTH-1:0]   newest_high;
+  logic [LOW_WIDTH-1:0]    acc_low;
   logic [HIGH_WIDTH-1:0]   acc_high;
-  logic [15:0]             low_sum;
+  logic [LOW_WIDTH-16:0]   total_carry;
+  logic [HIGH_WIDTH-1:0]   total_high;
   logic [HIGH_WIDTH-1:0]   scaled;
   logic [15:0]             saturated;
+  logic [15:0]             fir_core_q;
 
   // --------------------------------------------------------------------------
   // Tap port register, clk_qtr
@@ -77,15 +85,17 @@ module ec_fir
 
   assign sample_cycle = (slot == 2'd3);
   assign sum_start    = (slot == 2'd0);
+  assign round_cycle  = (slot == 2'd1);
 
   // --------------------------------------------------------------------------
   // Clock gate
   // --------------------------------------------------------------------------
 
-  // A nonzero tap enters the history at the end of its phase 0, and the
-  // last register it changes is fir_data at the end of phase 1, 26 clk_qtr
-  // cycles later. The gate therefore stays open until 27 zero taps in a row
-  // have been taken. With zeros only, every gated register holds.
+  // A nonzero tap enters the history at the end of its phase 0 and is last
+  // used for fir[t+FIR_TAPS-1], which reaches fir_core_q in phase 2 of clk_qtr
+  // cycle t+FIR_TAPS. One more sample of zeros sets every gated register to
+  // its value for an all-zero history, so the gate stays open until
+  // FIR_TAPS + 3 zero taps in a row have been taken.
   assign tap_active = |tap_q;
 
   always_ff @(posedge clk or negedge dp_core_rst_n) begin
@@ -116,12 +126,12 @@ module ec_fir
   // tap[t] is taken at the end of phase 0 of its own clk_qtr cycle
   always_ff @(posedge fir_clock or negedge dp_core_rst_n) begin
     if (!dp_core_rst_n) begin
-      for (int index = 0; index < FIR_TAPS; index++) begin
+      for (int index = 0; index < DEPTH; index++) begin
         history[index] <= '0;
       end
     end else if (sample_cycle) begin
       history[0] <= tap_q;
-      for (int index = 1; index < FIR_TAPS; index++) begin
+      for (int index = 1; index < DEPTH; index++) begin
         history[index] <= history[index-1];
       end
     end
@@ -131,13 +141,19 @@ module ec_fir
   // Multiply lanes
   // --------------------------------------------------------------------------
 
+  // While tap[t] is newest, tap i >= 1 is multiplied with tap[t+1-i] for
+  // fir[t+1], so only f[0]·tap[t] is left for fir[t] once tap[t] arrives.
+  // This keeps the hand-off to the clk_qtr output register inside one
+  // clk_qtr cycle.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
     logic [15:0] tap_option [4];
     logic [15:0] coef_option [4];
     for (genvar index = 0; index < 4; index++) begin : g_option
-      assign tap_option[index]  = history[4*lane+index];
-      assign coef_option[index] = fir_coef[16*(4*lane+index) +: 16];
+      localparam int TAP  = 4 * lane + index;
+      localparam int HELD = (TAP == 0) ? 0 : TAP - 1;
+      assign tap_option[index]  = history[HELD];
+      assign coef_option[index] = fir_coef[16*TAP +: 16];
     end
     assign lane_tap[lane]  = tap_option[slot];
     assign lane_coef[lane] = coef_option[slot];
@@ -164,59 +180,79 @@ module ec_fir
       end
     end
 
-    // Multiply 2: product
+    // Multiply 2: the product split at bit 15, the rounding point, into an
+    // unsigned low field and a signed high field, without a carry between
     always_ff @(posedge fir_clock or negedge dp_core_rst_n) begin
       if (!dp_core_rst_n) begin
-        product[lane] <= '0;
+        field_low[lane]  <= '0;
+        field_high[lane] <= '0;
       end else begin
-        product[lane] <= (32'(partial_high[lane]) <<< 8) + 32'(partial_low[lane]);
+        field_low[lane]  <= {1'b0, partial_low[lane][14:0]} + {1'b0, partial_high[lane][6:0], 8'd0};
+        field_high[lane] <= 18'($signed(partial_low[lane][23:15])) + 18'($signed(partial_high[lane][23:7]));
       end
     end
 
   end
 
   // --------------------------------------------------------------------------
-  // Lane sum and accumulation
+  // Slot sum
   // --------------------------------------------------------------------------
 
+  // Lane 0 of slot 0 carries f[0]·tap[t] and is kept apart for fir[t]
   always_comb begin
-    lane_total = '0;
+    slot_low_total  = '0;
+    slot_high_total = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_total = lane_total + LANE_WIDTH'(product[lane]);
+      if (lane != 0 || !sample_cycle) begin
+        slot_low_total  = slot_low_total + LOW_WIDTH'(field_low[lane]);
+        slot_high_total = slot_high_total + HIGH_WIDTH'(field_high[lane]);
+      end
     end
   end
-
-  // The accumulator is split at bit 15, the rounding point, and the carry
-  // out of the low part is added to the high part one cycle later, so that
-  // no carry runs through all bits in one cycle. The products of tap slot 0
-  // reach the accumulator in phase 1, which starts a new sum with the
-  // rounding constant of rnd(v, 15). The last low carry of the old sum is
-  // then still pending and goes into fir_data instead.
-  assign low_sum = (sum_start ? 16'(1 << 14) : {1'b0, acc_low}) + {1'b0, lane_sum[14:0]};
 
   always_ff @(posedge fir_clock or negedge dp_core_rst_n) begin
     if (!dp_core_rst_n) begin
-      lane_sum  <= '0;
-      acc_low   <= '0;
-      acc_carry <= 1'b0;
-      acc_high  <= '0;
+      slot_low    <= '0;
+      slot_high   <= '0;
+      newest_low  <= '0;
+      newest_high <= '0;
     end else begin
-      lane_sum  <= lane_total;
-      acc_low   <= low_sum[14:0];
-      acc_carry <= low_sum[15];
-      if (sum_start) begin
-        acc_high <= HIGH_WIDTH'($signed(lane_sum[LANE_WIDTH-1:15]));
-      end else begin
-        acc_high <= acc_high + HIGH_WIDTH'($signed(lane_sum[LANE_WIDTH-1:15])) + HIGH_WIDTH'(acc_carry);
+      slot_low  <= slot_low_total;
+      slot_high <= slot_high_total;
+      if (sample_cycle) begin
+        newest_low  <= field_low[0];
+        newest_high <= HIGH_WIDTH'(field_high[0]);
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Saturation and hand-off
+  // Accumulation and final sum
   // --------------------------------------------------------------------------
 
-  assign scaled = acc_high + HIGH_WIDTH'(acc_carry);
+  // The low fields are summed apart from the high fields, and the low sum
+  // starts with the rounding constant of rnd(v, 15). Because the low sum is
+  // never negative, rnd(v, 15) is the high sum plus the low sum above bit 14.
+  always_ff @(posedge fir_clock or negedge dp_core_rst_n) begin
+    if (!dp_core_rst_n) begin
+      acc_low     <= '0;
+      acc_high    <= '0;
+      total_carry <= '0;
+      total_high  <= '0;
+    end else begin
+      if (sum_start) begin
+        acc_low     <= LOW_WIDTH'(1 << 14) + slot_low;
+        acc_high    <= slot_high;
+        total_carry <= (LOW_WIDTH-15)'((acc_low + LOW_WIDTH'(newest_low)) >> 15);
+        total_high  <= acc_high + newest_high;
+      end else begin
+        acc_low  <= acc_low + slot_low;
+        acc_high <= acc_high + slot_high;
+      end
+    end
+  end
+
+  assign scaled = total_high + HIGH_WIDTH'(total_carry);
 
   always_comb begin
     if (&scaled[HIGH_WIDTH-1:15] || ~|scaled[HIGH_WIDTH-1:15]) begin
@@ -228,14 +264,27 @@ module ec_fir
     end
   end
 
-  // fir[t] is complete in phase 1 of clk_qtr cycle t+2. The register changes
-  // at the start of phase 2 and holds until the subtractor samples it at the
-  // end of that clk_qtr cycle.
+  // --------------------------------------------------------------------------
+  // Hand-off to clk_qtr
+  // --------------------------------------------------------------------------
+
+  // fir[t] is complete in phase 2 of clk_qtr cycle t+1 and changes
+  // fir_core_q at the start of phase 3. The clk_qtr register takes it at
+  // the end of that cycle, so the subtractor sees it from a clk_qtr
+  // register for all of cycle t+2.
   always_ff @(posedge fir_clock or negedge dp_core_rst_n) begin
     if (!dp_core_rst_n) begin
+      fir_core_q <= '0;
+    end else if (round_cycle) begin
+      fir_core_q <= saturated;
+    end
+  end
+
+  always_ff @(posedge clk_qtr or negedge dp_qtr_rst_n) begin
+    if (!dp_qtr_rst_n) begin
       fir_data <= '0;
-    end else if (sum_start) begin
-      fir_data <= saturated;
+    end else begin
+      fir_data <= fir_core_q;
     end
   end
 

@@ -112,9 +112,12 @@ module ec_lms (
   logic [4:0]         c_step_q;
 
   // Shared multiplier and accumulator
-  logic signed [13:0] factor_error;
-  logic signed [8:0]  factor_tone;
+  logic signed [13:0] factor_error_q;
+  logic signed [8:0]  factor_tone_q;
   logic signed [22:0] product_q;
+  logic               accumulate_q;
+  logic               subtract_q;
+  logic               gradient_load_q;
   logic signed [23:0] round_constant;
   logic signed [23:0] addend;
   logic signed [23:0] sum;
@@ -134,8 +137,10 @@ module ec_lms (
   // Stage W, updated coefficient
   logic signed [23:0] d_i;
   logic signed [23:0] d_q;
-  logic signed [23:0] sum_i;
-  logic signed [23:0] sum_q;
+  logic signed [16:0] d_i_q;
+  logic signed [16:0] d_q_q;
+  logic signed [17:0] sum_i;
+  logic signed [17:0] sum_q;
   logic               w_valid_q;
   logic [9:0]         w_index_q;
   logic [31:0]        w_coef_q;
@@ -332,26 +337,56 @@ module ec_lms (
     end
   end
 
-  // Products in phases 3, 0, 1 and 2: E_I x_I, E_Q x_Q, E_Q x_I, E_I x_Q
-  assign factor_error = phase[1] ? c_error_q[27:14] : c_error_q[13:0];
-  assign factor_tone  = phase[0] ? c_x_i_q : c_x_q_q;
-
+  // Products in phases 3, 0, 1 and 2: E_I x_I, E_Q x_Q, E_Q x_I, E_I x_Q.
+  // The factors are loaded one cycle ahead, so that no phase decode and no
+  // history read data lie ahead of the multiplier.
   always_ff @(posedge pipe_clock) begin
+    case (phase)
+      2'd2: begin
+        factor_error_q <= b_error_q[27:14];
+        factor_tone_q  <= (tone[15:8] == 8'h80) ? 9'd0 : {tone[15:8], 1'b1};
+      end
+      2'd3: begin
+        factor_error_q <= c_error_q[13:0];
+        factor_tone_q  <= c_x_q_q;
+      end
+      2'd0: begin
+        factor_error_q <= c_error_q[13:0];
+        factor_tone_q  <= c_x_i_q;
+      end
+      default: begin
+        factor_error_q <= c_error_q[27:14];
+        factor_tone_q  <= c_x_q_q;
+      end
+    endcase
     if (c_valid_q) begin
-      product_q <= factor_error * factor_tone;
+      product_q <= factor_error_q * factor_tone_q;
+    end
+  end
+
+  // Accumulator controls for phases 1 and 3, and the G_I capture in phase 1
+  always_ff @(posedge clk or negedge dp_core_rst_n) begin
+    if (!dp_core_rst_n) begin
+      accumulate_q    <= 1'b0;
+      subtract_q      <= 1'b0;
+      gradient_load_q <= 1'b0;
+    end else begin
+      accumulate_q    <= ~phase[0];
+      subtract_q      <= (phase == 2'd2);
+      gradient_load_q <= (phase == 2'd0);
     end
   end
 
   // The rounding constant enters with the first product of each component,
   // phase 1 leaves G_I + constant and phase 3 leaves G_Q + constant.
   assign round_constant = (c_step_q == 5'd0) ? 24'sd0 : (24'sd1 <<< (c_step_q - 5'd1));
-  assign addend         = phase[0] ? accumulator_q : round_constant;
-  assign sum            = (phase == 2'd3) ? (addend - 24'(product_q)) : (addend + 24'(product_q));
+  assign addend         = accumulate_q ? accumulator_q : round_constant;
+  assign sum            = subtract_q ? (addend - 24'(product_q)) : (addend + 24'(product_q));
 
   always_ff @(posedge pipe_clock) begin
     if (read_valid_q) begin
       accumulator_q <= sum;
-      if (phase == 2'd1) begin
+      if (gradient_load_q) begin
         gradient_i_q    <= sum;
         gradient_step_q <= c_step_q;
       end
@@ -373,17 +408,23 @@ module ec_lms (
     end
   end
 
-  // Shift and saturating update in phase 0. |G| < 2^22, so every step
-  // above 22 rounds to zero.
+  // Shift in phase 0 and saturating update in phase 1, ahead of the
+  // phase 2 write slot. |G| < 2^22, so every step above 22 rounds to zero.
+  // D is clamped to 17 bits, which keeps every saturated result, so the
+  // update is an 18-bit add.
   assign d_i   = (gradient_step_q > 5'd22) ? 24'sd0 : (gradient_i_q >>> gradient_step_q);
   assign d_q   = (gradient_step_q > 5'd22) ? 24'sd0 : (accumulator_q >>> gradient_step_q);
-  assign sum_i = 24'(signed'(coef_q[31:16])) + d_i;
-  assign sum_q = 24'(signed'(coef_q[15:0])) + d_q;
+  assign sum_i = 18'(signed'(coef_q[31:16])) + 18'(d_i_q);
+  assign sum_q = 18'(signed'(coef_q[15:0])) + 18'(d_q_q);
 
   always_ff @(posedge pipe_clock) begin
     if (phase == 2'd0 && write_valid_q) begin
       w_index_q <= write_index_q;
-      w_coef_q  <= {saturate(sum_i), saturate(sum_q)};
+      d_i_q     <= clamp(d_i);
+      d_q_q     <= clamp(d_q);
+    end
+    if (phase == 2'd1 && w_valid_q) begin
+      w_coef_q <= {saturate(sum_i), saturate(sum_q)};
     end
   end
 
@@ -397,13 +438,22 @@ module ec_lms (
   assign lms_wr_data = {w_coef_q, w_coef_q};
   assign lms_wr_mask = w_index_q[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
-  function automatic logic [15:0] saturate(input logic signed [23:0] value);
-    if (value > 24'sd32767) begin
+  function automatic logic [15:0] saturate(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
       return 16'h7FFF;
-    end else if (value < -24'sd32768) begin
+    end else if (value < -18'sd32768) begin
       return 16'h8000;
     end
     return value[15:0];
+  endfunction
+
+  function automatic logic signed [16:0] clamp(input logic signed [23:0] value);
+    if (value > 24'sd65535) begin
+      return 17'sd65535;
+    end else if (value < -24'sd65536) begin
+      return -17'sd65536;
+    end
+    return value[16:0];
   endfunction
 
 endmodule

@@ -42,8 +42,6 @@ module ec_subtract (
   end
 
   // cln = sat16(rx - w - fir)
-  // fir_data comes from a clk_core register that changes at the start of
-  // phase 2 and is timed as a single clk_core cycle into cln_data.
   assign difference = {{2{rx_delay[1][15]}}, rx_delay[1]}
                     - {{2{replica_data[15]}}, replica_data}
                     - {{2{fir_data[15]}}, fir_data};
