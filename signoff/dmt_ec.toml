@@ -9,8 +9,11 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# The kit's own SRAM views, since the flow platform's copies give A_DOUT a
+# maximum capacitance of zero
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib" }
 
 [[mode]]
 name = "func"
@@ -19,3 +22,38 @@ sdc = ["constraints/dmt_ec_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dmt_ec_shift.sdc"]
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and its release is synchronized by u_clock_reset.u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode the domain resets follow rst_n through the bypass muxes, as scan test requires"
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rresp", "s_axi_bresp[0]"]
+reason = "reads always answer OKAY, and writes answer OKAY or SLVERR, whose low bit is 0"

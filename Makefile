@@ -1,0 +1,202 @@
+# ============================================================================
+# Makefile : dmt_ec flow, hand-off views and sign-off
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
+OPENROAD := openroad -no_init -exit
+YOSYS    := yosys
+SIGNOFF  := signoff
+
+DESIGN_JSON := design.json
+CONFIG      := signoff/dmt_ec.toml
+
+# ----------------------------------------------------------------------------
+# Build folders
+# ----------------------------------------------------------------------------
+
+# build is a link to /var/cache on the team's machines. A fresh clone may
+# have the link without its target, or no link at all.
+$(shell if [ -L build ]; then mkdir -p "$$(readlink build)"; fi; \
+        mkdir -p build/flow/reports build/flow/logs build/stamps build/views)
+
+FLOW_DIR := build/flow
+REPORTS  := $(FLOW_DIR)/reports
+LOGS     := $(FLOW_DIR)/logs
+STAMPS   := build/stamps
+VIEWS    := build/views
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+$(error $(DESIGN_JSON) lists no RTL files)
+endif
+export RTL_FILES
+export SYNTH_NETLIST := $(FLOW_DIR)/synth.v
+
+SETUP     := flow/setup.tcl
+FLOW_SDC  := constraints/dmt_ec_flow.sdc constraints/dmt_ec_func.sdc
+MODE_SDC  := constraints/dmt_ec_func.sdc constraints/dmt_ec_shift.sdc
+
+# A stage reruns when the content of its inputs changes. The stamp recipe
+# always runs and rewrites the stamp only on a new hash, and make compares
+# the stage output against the stamp's time.
+STAMP = scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+# A failed stage prints the end of its log
+run_openroad = $(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan power_grid place cts route finish gds eco
+
+synth:      $(FLOW_DIR)/synth.v
+floorplan:  $(FLOW_DIR)/floorplan.odb
+power_grid: $(FLOW_DIR)/power_grid.odb
+place:      $(FLOW_DIR)/place.odb
+cts:        $(FLOW_DIR)/clock_tree.odb
+route:      $(FLOW_DIR)/route.odb
+finish:     $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+gds:        $(FLOW_DIR)/final.gds
+eco:        $(FLOW_DIR)/eco.odb
+
+# The RTL list is hashed with its files, so design.json itself is no input.
+$(STAMPS)/synth.sha256: $(RTL_FILES) flow/synth.tcl $(SETUP) FORCE
+	@$(STAMP)
+$(FLOW_DIR)/synth.v: $(STAMPS)/synth.sha256
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
+	@cat $(REPORTS)/synth_cells.txt
+
+$(STAMPS)/floorplan.sha256: $(FLOW_DIR)/synth.v flow/floorplan.tcl $(SETUP) $(FLOW_SDC) FORCE
+	@$(STAMP)
+$(FLOW_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call run_openroad,flow/floorplan.tcl,floorplan)
+	@cat $(REPORTS)/floorplan_size.txt
+
+$(STAMPS)/power_grid.sha256: $(FLOW_DIR)/floorplan.odb flow/power_grid.tcl $(SETUP) $(FLOW_SDC) FORCE
+	@$(STAMP)
+$(FLOW_DIR)/power_grid.odb: $(STAMPS)/power_grid.sha256
+	$(call run_openroad,flow/power_grid.tcl,power_grid)
+
+$(STAMPS)/place.sha256: $(FLOW_DIR)/power_grid.odb flow/place.tcl flow/scan.tcl $(SETUP) $(FLOW_SDC) FORCE
+	@$(STAMP)
+$(FLOW_DIR)/place.odb: $(STAMPS)/place.sha256
+	$(call run_openroad,flow/place.tcl,place)
+	@cat $(REPORTS)/place_summary.txt
+
+$(STAMPS)/clock_tree.sha256: $(FLOW_DIR)/place.odb flow/clock_tree.tcl $(SETUP) $(FLOW_SDC) FORCE
+	@$(STAMP)
+$(FLOW_DIR)/clock_tree.odb: $(STAMPS)/clock_tree.sha256
+	$(call run_openroad,flow/clock_tree.tcl,clock_tree)
+
+$(STAMPS)/route.sha256: $(FLOW_DIR)/clock_tree.odb flow/route.tcl $(SETUP) $(FLOW_SDC) FORCE
+	@$(STAMP)
+$(FLOW_DIR)/route.odb: $(STAMPS)/route.sha256
+	$(call run_openroad,flow/route.tcl,route)
+
+$(STAMPS)/finish.sha256: $(FLOW_DIR)/route.odb flow/finish.tcl $(SETUP) $(FLOW_SDC) FORCE
+	@$(STAMP)
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds &: $(STAMPS)/finish.sha256
+	$(call run_openroad,flow/finish.tcl,finish)
+
+$(STAMPS)/eco.sha256: $(FLOW_DIR)/final.odb flow/eco.tcl $(SETUP) $(FLOW_SDC) FORCE
+	@$(STAMP)
+$(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sha256
+	$(call run_openroad,flow/eco.tcl,eco)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: views
+
+views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(MODE_SDC)
+	$(call run_openroad,flow/views.tcl,views)
+	cp $(FLOW_DIR)/final.gds $(VIEWS)/dmt_ec.gds
+	cp $(MODE_SDC) $(VIEWS)/
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: flow-checks check-floorplan check-floorplan-fails early ci-flow
+
+PLACED := $(FLOW_DIR)/place.odb
+
+flow-checks: $(PLACED)
+	CHECK_DB=$(PLACED) $(call run_openroad,scripts/flow_checks.tcl,flow_checks)
+	@tail -12 $(LOGS)/flow_checks.log
+
+check-floorplan: $(PLACED)
+	openroad -python -no_init -exit scripts/check_floorplan.py $(PLACED)
+
+# The bad case breaks one rule of each kind in a copy of the placed design,
+# and the check must report every one of them.
+check-floorplan-fails: $(PLACED)
+	CHECK_DB=$(PLACED) $(call run_openroad,tests/cases/floorplan_bad.tcl,floorplan_bad)
+	! openroad -python -no_init -exit scripts/check_floorplan.py \
+	    $(FLOW_DIR)/floorplan_bad.odb > $(LOGS)/check_floorplan_bad.log
+	@for rule in utilization keep-out pin-side orientation routing-layer power-layer scan-chains; do \
+	    grep -q "FAIL $$rule" $(LOGS)/check_floorplan_bad.log \
+	        || { echo "check_floorplan missed the broken $$rule"; exit 1; }; \
+	done
+	@echo "check_floorplan rejects the bad case"
+
+early: $(PLACED)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED)
+
+ci-flow: flow-checks check-floorplan check-floorplan-fails
+
+
+# ----------------------------------------------------------------------------
+# Function and own checks
+# ----------------------------------------------------------------------------
+
+.PHONY: bench model-test vectors vectors-check check-scripts xcheck ci
+
+# Lock, design and bench with mutants; coverage joins at RTL freeze
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8
+
+model-test:
+	python3 model/test_model.py
+	python3 model/halfband_response.py
+
+vectors:
+	python3 model/make_vectors.py
+
+vectors-check:
+	python3 model/make_vectors.py --check
+
+check-scripts:
+	bash tests/check_scripts.sh
+
+xcheck:
+	scripts/xcheck.sh
+
+ci: model-test vectors-check check-scripts xcheck bench ci-flow early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff clean
+
+signoff: finish eco views
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf $(FLOW_DIR) $(STAMPS) $(VIEWS)

@@ -1,0 +1,93 @@
+# ============================================================================
+# synth.tcl : Yosys synthesis of dmt_ec
+# ============================================================================
+
+yosys -import
+source [file join [file dirname [info script]] setup.tcl]
+
+set netlist     $::env(SYNTH_NETLIST)
+set reports_dir [file dirname $netlist]/reports
+file mkdir $reports_dir
+
+set slow_libs [dict get $corner_libs slow]
+set cell_lib  [lindex $slow_libs 0]
+
+# ----------------------------------------------------------------------------
+# Read
+# ----------------------------------------------------------------------------
+
+foreach lib $slow_libs {
+    read_liberty -lib -overwrite $lib
+}
+read_slang -D SYNTHESIS --top $design_name --ignore-assertions {*}$::env(RTL_FILES)
+hierarchy -check -top $design_name
+
+# ----------------------------------------------------------------------------
+# Coarse and fine passes, flat
+# ----------------------------------------------------------------------------
+
+synth -flatten -top $design_name -run :fine
+synth -top $design_name -run fine:check
+opt -purge
+
+# ----------------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------------
+
+# ABC leaves the delay cells to hold repair
+set dont_use_args {}
+foreach cell [concat $dont_use sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1] {
+    lappend dont_use_args -dont_use $cell
+}
+
+# Flops take the name of the bit they drive, so that the equivalence proof
+# and the scan stitching see the RTL register names.
+splitnets
+yosys rename -wire t:*DFF*
+dfflibmap -liberty $cell_lib {*}$dont_use_args
+opt
+
+# ----------------------------------------------------------------------------
+# Logic mapping
+# ----------------------------------------------------------------------------
+
+# The flow's abc_area script maps for delay despite its name, and gives
+# faster logic on this kit than the default script.
+set constraints_file $reports_dir/abc.constr
+set handle [open $constraints_file w]
+puts $handle "set_driving_cell sg13g2_buf_4"
+puts $handle "set_load 0.006"
+close $handle
+
+setundef -zero
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib \
+    {*}$dont_use_args -constr $constraints_file -D $abc_delay_target
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf sg13g2_buf_1 A X
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+
+tee -o $reports_dir/synth_check.txt check
+tee -o $reports_dir/synth_stat.txt stat -liberty $cell_lib -liberty [lindex $slow_libs 1]
+check -assert -mapped
+
+set all_cells    [llength [tee -q -s result.string select -list t:sg13g2_*]]
+set buffer_cells [llength [tee -q -s result.string select -list t:sg13g2_buf_*]]
+set tie_cells    [llength [tee -q -s result.string select -list t:sg13g2_tie*]]
+set macro_cells  [llength [tee -q -s result.string select -list t:$sram_name]]
+set flop_cells   [llength [tee -q -s result.string select -list t:sg13g2_*df*]]
+set handle [open $reports_dir/synth_cells.txt w]
+puts $handle [format "%-28s %8d" "standard cells" $all_cells]
+puts $handle [format "%-28s %8d" "buffers" $buffer_cells]
+puts $handle [format "%-28s %8d" "ties" $tie_cells]
+puts $handle [format "%-28s %8d" "without buffers" [expr {$all_cells - $buffer_cells}]]
+puts $handle [format "%-28s %8d" "without buffers and ties" [expr {$all_cells - $buffer_cells - $tie_cells}]]
+puts $handle [format "%-28s %8d" "flops" $flop_cells]
+puts $handle [format "%-28s %8d" "macros" $macro_cells]
+close $handle
+
+write_verilog -noattr -noexpr -nohex -nodec $netlist

@@ -1,0 +1,9 @@
+run,stage,cells,buffers,utilization_pct,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_area_mm2
+p01-first-place,place,67581,11317,53.7,-2.197,-1095.4,-0.705,,,3.492
+p01-first-place,global_route,67581,11317,53.7,-3.200,-1402.4,,0,,3.492
+p02-band-weights,place,67667,11291,53.7,-2.482,-364.0,-0.707,,,3.494
+p02-band-weights,global_route,67667,11291,53.7,-2.880,-733.2,,0,,3.494
+p03-core-size,place,60543,10040,52.2,-2.107,-453.1,-0.706,,,3.430
+p03-core-size,global_route,60543,10040,52.2,-2.790,-754.3,,0,,3.430
+p04-placement-check,place,59265,7151,51.3,-0.492,-5.9,-0.703,,,3.526
+p04-placement-check,global_route,59265,7151,51.3,-1.130,-103.3,,0,,3.526
