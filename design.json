@@ -42,9 +42,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=saturate",
+      "+test=spread",
+      "+test=reset",
+      "+test=restart",
+      "+test=align",
+      "+test=latency",
+      "+test=reader",
+      "+test=adapt",
+      "+test=host",
+      "+test=missing",
+      "+test=axi"
     ]
   },
   "spec": "doc/spec.rst",
