@@ -112,12 +112,50 @@ foreach inst $flops {
 # Chains per domain
 # ----------------------------------------------------------------------------
 
-# The dividers run from the port net ahead of the tree, so they close the
-# last clk_core chain, where hold toward them is never at risk.
+# The dividers run from the port net ahead of the tree, so they go near
+# the end of the last clk_core chain, where hold toward them is never at
+# risk. The flop after them is the nearest single clk_core flop with a
+# reset, so that the hold fix on their scan path stays short.
 set dividers {}
 if {[dict exists $units divider]} {
     set dividers [concat {*}[dict get $units divider]]
     dict unset units divider
+}
+
+# A flop without a reset has its RESET_B on a tie cell
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [[$pin getNet] getFirstOutput]
+    expr {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
+set divider_closer {}
+if {[llength $dividers]} {
+    lassign [[lindex $dividers end] getLocation] divider_x divider_y
+    set nearest 1e30
+    set kept {}
+    foreach unit [dict get $units clk_core] {
+        set flop [lindex $unit 0]
+        if {[llength $unit] == 1 && [has_reset $flop]} {
+            lassign [$flop getLocation] x y
+            set distance [expr {abs($x - $divider_x) + abs($y - $divider_y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set divider_closer $unit
+            }
+        }
+    }
+    set remaining {}
+    foreach unit [dict get $units clk_core] {
+        if {$unit ne $divider_closer} {
+            lappend remaining $unit
+        }
+    }
+    dict set units clk_core $remaining
+    lappend dividers {*}$divider_closer
 }
 if {[dict exists $units unclocked]} {
     error "scan flops with no clock root: [llength [concat {*}[dict get $units unclocked]]]"
@@ -230,6 +268,32 @@ foreach name $domains {
     set chain_members($chain) $members
     set chain_domain($chain) $name
     incr chain
+}
+
+# Every chain ends on a flop with an asynchronous reset, so that scan_out
+# is known after reset in a four-state simulation. The last unit whose own
+# last flop has one moves to the end. The last flop of a unit has no
+# successor, so it is never a synchronizer's first stage.
+for {set index 0} {$index < $chain_count} {incr index} {
+    set members $chain_members($index)
+    if {[has_reset [lindex $members end]]} {
+        continue
+    }
+    set last [expr {[llength $members] - 1}]
+    while {$last >= 0 && (![has_reset [lindex $members $last]] \
+            || [info exists successor([lindex $members $last])])} {
+        incr last -1
+    }
+    if {$last < 0} {
+        error "scan chain $index holds no flop with a reset"
+    }
+    set first $last
+    while {$first > 0 && [info exists successor([lindex $members [expr {$first - 1}]])] \
+            && $successor([lindex $members [expr {$first - 1}]]) eq [lindex $members $first]} {
+        incr first -1
+    }
+    set unit [lrange $members $first $last]
+    set chain_members($index) [concat [lreplace $members $first $last] $unit]
 }
 
 for {set index 0} {$index < $chain_count} {incr index} {

@@ -7,3 +7,8 @@ p03-core-size,place,60543,10040,52.2,-2.107,-453.1,-0.706,,,3.430
 p03-core-size,global_route,60543,10040,52.2,-2.790,-754.3,,0,,3.430
 p04-placement-check,place,59265,7151,51.3,-0.492,-5.9,-0.703,,,3.526
 p04-placement-check,global_route,59265,7151,51.3,-1.130,-103.3,,0,,3.526
+c01-clock-trees,place,58945,6831,51.3,-0.510,-5.329,-0.712,,,3.526
+c01-clock-trees,global_route,58945,6831,51.3,-1.150,-85.5,,0,,3.526
+c01-clock-trees,clock_tree,62094,8699,53.7,-1.200,-7.863,-0.003,,,3.526
+r01-route-trial,global_route,61823,9035,52.7,-7.899,-837.9,-8.501,0,,3.526
+r01-route-trial,route,61823,9035,52.7,-7.459,-660.6,-8.082,0,0,3.526

@@ -1,0 +1,403 @@
+# ============================================================================
+# clock_tree.tcl : clock trees, latency balancing and repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_database $flow_dir/place.odb
+read_flow_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+set clock_buffer    sg13g2_buf_16
+set trunk_buffer    sg13g2_buf_8
+set padding_buffer  sg13g2_buf_2
+set cluster_size    8
+set cluster_spread  60
+set buffer_distance 300
+
+# ----------------------------------------------------------------------------
+# Shared steps
+# ----------------------------------------------------------------------------
+
+proc pin_of {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc location_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    }
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+         [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# insert_buffer places a new buffer near its loads, so roots and trunks are
+# moved to where they belong and legalized later.
+proc move_driver {net_name prefix location} {
+    set inst [[[$::block findNet $net_name] getFirstOutput] getInst]
+    if {![string match ${prefix}* [$inst getName]]} {
+        error "$net_name is driven by [$inst getName], not by the new $prefix"
+    }
+    lassign $location x y
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc is_tree_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# Sinks below a net, through the tree buffers only. Clock gates end a
+# subtree, because each gated net is balanced as its own group. The tree
+# builder's dummy loads have no output net.
+proc tree_sinks {net} {
+    set sinks {}
+    if {$net eq "NULL"} {
+        return $sinks
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_tree_buffer $inst]} {
+            lappend sinks {*}[tree_sinks [output_net $inst]]
+        } elseif {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Slow corner rise arrival from the clk_core pin, in ns
+proc arrival {iterm} {
+    get_property [pin_of $iterm] arrival_max_rise
+}
+
+proc statistics {values} {
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    list $low $high $mean
+}
+
+# ----------------------------------------------------------------------------
+# Roots and sinks kept out of the tree builder
+# ----------------------------------------------------------------------------
+
+set core_root_net [[[$block findInst $core_delay_cell] findITerm X] getNet]
+set half_root_net [[[$block findInst $half_mux_cell] findITerm X] getNet]
+set qtr_root_net  [[[$block findInst $qtr_mux_cell] findITerm X] getNet]
+
+set gates {}
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "sg13g2_slgcp_1"} {
+        lappend gates $inst
+    } elseif {[$master isBlock]} {
+        lappend macros $inst
+    }
+}
+
+# The tree builder clusters clock gates with the flops, which puts each
+# gated subtree a whole tree deep. Gates are taken off and later hang on
+# the root net through a buffer of their own.
+set gate_parent [dict create]
+foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    dict set gate_parent $gate [$clock_pin getNet]
+    $clock_pin disconnect
+}
+
+# The tree builder gives macros a shallow tree of their own. Each SRAM is
+# taken off and later joins the leaf level of its read registers.
+foreach macro $macros {
+    [$macro findITerm A_CLK] disconnect
+}
+
+# The clock mux test inputs stay on the root delay output, which keeps the
+# shift mode trees in step with func mode.
+set mux_inputs {}
+foreach iterm [$core_root_net getITerms] {
+    if {[$iterm isInputSignal] && [string match *_mux [[$iterm getInst] getName]]} {
+        lappend mux_inputs $iterm
+    }
+}
+foreach mux_input $mux_inputs {
+    $mux_input disconnect
+}
+
+set gated_nets {}
+foreach gate $gates {
+    lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The tree builder moves a root driver to the centre of its tree, which
+# left the clock muxes 500 um from the dividers. The roots are held still.
+set root_cells [lmap name [list $core_delay_cell $half_mux_cell $qtr_mux_cell] {$block findInst $name}]
+foreach cell $root_cells {
+    $cell setPlacementStatus FIRM
+}
+
+# IHP Liberty limits fanout to 8, clock nets included
+clock_tree_synthesis \
+    -clk_nets [concat [list [$core_root_net getName] [$half_root_net getName] \
+        [$qtr_root_net getName]] $gated_nets] \
+    -buf_list [list sg13g2_buf_8 $clock_buffer] \
+    -root_buf $clock_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $cluster_size \
+    -sink_clustering_max_diameter $cluster_spread \
+    -distance_between_buffers $buffer_distance \
+    -apply_ndr none
+foreach cell $root_cells {
+    $cell setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Root buffers
+# ----------------------------------------------------------------------------
+
+# The root delay cell and the clock muxes are weak drivers. Each root gets
+# a strong buffer right at its output, so that none of them drives the
+# wire to the tree. The tree builder skips a net that a buffer already
+# drives, so these come after it.
+foreach mux_input $mux_inputs {
+    $mux_input connect $core_root_net
+}
+estimate_parasitics -placement
+set tree_nets {}
+foreach {name driver_name} [list core $core_delay_cell half $half_mux_cell qtr $qtr_mux_cell] {
+    set net [[[$block findInst $driver_name] findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *_mux [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    set driver [$net getFirstOutput]
+    insert_buffer -net [$net getName] -load_pins [lmap iterm $loads {pin_of $iterm}] \
+        -buffer_cell $clock_buffer -buffer_name ${name}_clock_root -net_name ${name}_clock_tree
+    dict set tree_nets $name [[[lindex $loads 0] getNet] getName]
+    move_driver [dict get $tree_nets $name] ${name}_clock_root [location_of $driver]
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates on the root nets
+# ----------------------------------------------------------------------------
+
+dict for {gate parent} $gate_parent {
+    set root [expr {[$parent getName] eq [$half_root_net getName] ? "half" : "core"}]
+    [$gate findITerm CLK] connect [$block findNet [dict get $tree_nets $root]]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clocks on the leaf level
+# ----------------------------------------------------------------------------
+
+# A_DOUT comes 5.22 ns after A_CLK, so the read register must share the
+# macro's leaf. The macro gets a buffer beside its pin, driven from the net
+# that drives the leaf of most of its read registers.
+foreach macro $macros {
+    set count [dict create]
+    set read_data [get_pins [$macro getName]/A_DOUT*]
+    foreach endpoint [get_fanout -from $read_data -endpoints_only -flat] {
+        if {[get_property $endpoint is_port]} {
+            continue
+        }
+        set clock_pin [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+            dict incr count [[$clock_pin getNet] getName]
+        }
+    }
+    if {[dict size $count] == 0} {
+        error "[$macro getName]: no read register found on A_DOUT"
+    }
+    set leaf_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+    set leaf_buffer [[[$block findNet $leaf_net] getFirstOutput] getInst]
+    [$macro findITerm A_CLK] connect [[$leaf_buffer findITerm A] getNet]
+}
+
+# Each gate gets a buffer beside the root buffer, which drives the wire to
+# the gate. Each SRAM gets one beside its clock pin.
+estimate_parasitics -placement
+foreach inst [concat $gates $macros] {
+    set clock_pin [expr {[[$inst getMaster] isBlock] ? [$inst findITerm A_CLK] : [$inst findITerm CLK]}]
+    set name [string map {. _} [$inst getName]]_clock
+    set role [expr {[[$inst getMaster] isBlock] ? "leaf" : "trunk"}]
+    set parent [[$clock_pin getNet] getFirstOutput]
+    insert_buffer -net [[$clock_pin getNet] getName] -load_pins [pin_of $clock_pin] \
+        -buffer_cell $trunk_buffer -buffer_name ${name}_$role -net_name $name
+    if {$role eq "trunk"} {
+        move_driver [[$clock_pin getNet] getName] ${name}_$role [location_of $parent]
+    } else {
+        move_driver [[$clock_pin getNet] getName] ${name}_$role [location_of $clock_pin]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Latency balancing
+# ----------------------------------------------------------------------------
+
+# Groups are the ungated part of each domain and each gated subtree. A
+# group's root is the set of loads on its root net that lead to it.
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_mode]
+estimate_parasitics -placement
+
+proc group_loads {net_name} {
+    set loads {}
+    foreach iterm [[$::block findNet $net_name] getITerms] {
+        if {[$iterm isInputSignal] && ![string match *_trunk* [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc group_statistics {net_name} {
+    set values {}
+    foreach iterm [group_loads $net_name] {
+        foreach sink [tree_sinks_of $iterm] {
+            lappend values [arrival $sink]
+        }
+    }
+    statistics $values
+}
+
+proc tree_sinks_of {iterm} {
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+        return [tree_sinks [output_net $inst]]
+    }
+    return [list $iterm]
+}
+
+set groups [concat [dict values $tree_nets] $gated_nets]
+set report_lines {}
+
+proc report_groups {title} {
+    lappend ::report_lines "" $title "" [format "  %-44s %7s %7s %7s %7s" group min max mean spread]
+    foreach group $::groups {
+        lassign [group_statistics $group] low high mean
+        lappend ::report_lines [format "  %-44s %7.3f %7.3f %7.3f %7.3f" $group $low $high $mean [expr {$high - $low}]]
+        puts [lindex $::report_lines end]
+    }
+}
+
+report_groups "Before balancing, slow corner, func mode (ns)"
+
+# The common target is the latest group mean before balancing. Every
+# earlier group gets a chain of small buffers between its root net and its
+# subtree, one step short of the deficit and measured again after each
+# pass. The target is never raised, so an overshoot stays one step.
+set tolerance  0.05
+set step_delay 0.12
+set target 0.0
+foreach group $groups {
+    set target [expr {max($target, [lindex [group_statistics $group] 2])}]
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+    set means {}
+    foreach group $groups {
+        dict set means $group [lindex [group_statistics $group] 2]
+    }
+    set changed 0
+    dict for {group mean} $means {
+        set deficit [expr {$target - $mean}]
+        if {$deficit <= $tolerance} {
+            continue
+        }
+        set steps [expr {max(1, int(($deficit - $step_delay) / $step_delay))}]
+        for {set step 0} {$step < $steps} {incr step} {
+            set loads [group_loads $group]
+            set driver [[$block findNet $group] getFirstOutput]
+            set name [string map {. _} $group]_delay_${pass}_$step
+            insert_buffer -net $group -load_pins [lmap iterm $loads {pin_of $iterm}] \
+                -buffer_cell $padding_buffer \
+                -buffer_name $name -net_name $name
+            move_driver [[[lindex $loads 0] getNet] getName] $name [location_of $driver]
+        }
+        set changed 1
+    }
+    estimate_parasitics -placement
+    if {!$changed} {
+        break
+    }
+}
+
+report_groups [format "After balancing to %.3f ns, slow corner, func mode (ns)" $target]
+unset_case_analysis [get_ports scan_mode]
+
+set handle [open $reports_dir/clock_tree_groups.txt w]
+puts $handle [join $report_lines \n]
+close $handle
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the built trees
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set handle [open $reports_dir/clock_tree_slack.txt w]
+puts $handle [format "%-10s %-6s %10s %10s %10s %10s" clock corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach clock {clk_core clk_half clk_qtr} {
+    foreach corner {slow fast} {
+        set figures {}
+        foreach delay {max min} {
+            set worst 1e30
+            set total 0.0
+            foreach path_end [find_timing_paths -to [get_clocks $clock] -path_delay $delay \
+                    -corner $corner -group_path_count 100000 -endpoint_path_count 1] {
+                set slack [get_property $path_end slack]
+                set worst [expr {min($worst, $slack)}]
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                }
+            }
+            lappend figures $worst $total
+        }
+        puts $handle [format "%-10s %-6s %10.3f %10.3f %10.3f %10.3f" $clock $corner {*}$figures]
+    }
+}
+close $handle
+
+report_cts -out_file $reports_dir/clock_tree_cts.txt
+write_stage_summary clock_tree $reports_dir/clock_tree_summary.txt
+
+write_db $flow_dir/clock_tree.odb
