@@ -38,6 +38,7 @@ module ec_fir
   logic signed [15:0]      lane_coef [LANES];
   logic signed [15:0]      operand_tap [LANES];
   logic signed [15:0]      operand_coef [LANES];
+  logic signed [19:0]      slice_product [LANES][4];
   logic signed [23:0]      partial_low [LANES];
   logic signed [23:0]      partial_high [LANES];
   logic [15:0]             field_low [LANES];
@@ -72,20 +73,20 @@ module ec_fir
   // Lane slot
   // --------------------------------------------------------------------------
 
-  // slot is the phase of the previous cycle, so lane l selects tap 4l + slot
-  // in phases 1, 2, 3 and 0. The local register keeps the phase net from
-  // the spine off the operand and accumulate paths.
+  // slot is loaded with the next phase, so it equals the phase of the
+  // current cycle and lane l selects tap 4l + slot. The local register keeps
+  // the phase net from the spine off the operand and accumulate paths.
   always_ff @(posedge clk or negedge dp_core_rst_n) begin
     if (!dp_core_rst_n) begin
-      slot <= 2'd3;
+      slot <= 2'd0;
     end else begin
-      slot <= phase;
+      slot <= phase + 2'd1;
     end
   end
 
-  assign sample_cycle = (slot == 2'd3);
-  assign sum_start    = (slot == 2'd0);
-  assign round_cycle  = (slot == 2'd1);
+  assign sample_cycle = (slot == 2'd0);
+  assign sum_start    = (slot == 2'd1);
+  assign round_cycle  = (slot == 2'd2);
 
   // --------------------------------------------------------------------------
   // Clock gate
@@ -144,17 +145,24 @@ module ec_fir
   // While tap[t] is newest, tap i >= 1 is multiplied with tap[t+1-i] for
   // fir[t+1], so only f[0]·tap[t] is left for fir[t] once tap[t] arrives.
   // This keeps the hand-off to the clk_qtr output register inside one
-  // clk_qtr cycle.
+  // clk_qtr cycle. Slot 0 loads in phase 0, before the history shift, so
+  // f[0] takes tap[t] straight from the port register and the older taps
+  // sit one place lower in the history.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
     logic [15:0] tap_option [4];
     logic [15:0] coef_option [4];
-    for (genvar index = 0; index < 4; index++) begin : g_option
-      localparam int TAP  = 4 * lane + index;
-      localparam int HELD = (TAP == 0) ? 0 : TAP - 1;
-      assign tap_option[index]  = history[HELD];
+    for (genvar index = 1; index < 4; index++) begin : g_option
+      localparam int TAP = 4 * lane + index;
+      assign tap_option[index]  = history[TAP-1];
       assign coef_option[index] = fir_coef[16*TAP +: 16];
     end
+    if (lane == 0) begin : g_newest
+      assign tap_option[0] = tap_q;
+    end else begin : g_older
+      assign tap_option[0] = history[4*lane-2];
+    end
+    assign coef_option[0] = fir_coef[16*4*lane +: 16];
     assign lane_tap[lane]  = tap_option[slot];
     assign lane_coef[lane] = coef_option[slot];
 
@@ -169,18 +177,33 @@ module ec_fir
       end
     end
 
-    // Multiply 1: two 16x8 partial products
+    // Multiply 1: four 16x4 slice products. The lower three slices are
+    // unsigned and the top one signed, so slice n has weight 2^(4n).
+    always_ff @(posedge fir_clock or negedge dp_core_rst_n) begin
+      if (!dp_core_rst_n) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          slice_product[lane][slice] <= '0;
+        end
+      end else begin
+        for (int slice = 0; slice < 3; slice++) begin
+          slice_product[lane][slice] <= 20'(operand_coef[lane]) * 20'($signed({1'b0, operand_tap[lane][4*slice +: 4]}));
+        end
+        slice_product[lane][3] <= 20'(operand_coef[lane]) * 20'($signed(operand_tap[lane][15:12]));
+      end
+    end
+
+    // Multiply 2: slice pairs, the products by the low and high tap bytes
     always_ff @(posedge fir_clock or negedge dp_core_rst_n) begin
       if (!dp_core_rst_n) begin
         partial_low[lane]  <= '0;
         partial_high[lane] <= '0;
       end else begin
-        partial_low[lane]  <= operand_coef[lane] * $signed({1'b0, operand_tap[lane][7:0]});
-        partial_high[lane] <= operand_coef[lane] * $signed(operand_tap[lane][15:8]);
+        partial_low[lane]  <= 24'(slice_product[lane][0]) + (24'(slice_product[lane][1]) <<< 4);
+        partial_high[lane] <= 24'(slice_product[lane][2]) + (24'(slice_product[lane][3]) <<< 4);
       end
     end
 
-    // Multiply 2: the product split at bit 15, the rounding point, into an
+    // Multiply 3: the product split at bit 15, the rounding point, into an
     // unsigned low field and a signed high field, without a carry between
     always_ff @(posedge fir_clock or negedge dp_core_rst_n) begin
       if (!dp_core_rst_n) begin
