@@ -6,6 +6,10 @@
 dmt_ec: DMT Echo Replica Canceller
 =============================================
 
+The RTL is frozen at the commit that sliced the FIR products (the last
+change to ``rtl/``). A later RTL change needs a reason from a report, a
+review finding or a failing test, and is recorded in ``runs/``.
+
 1. Design
 =========
 
