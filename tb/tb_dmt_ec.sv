@@ -212,6 +212,7 @@ module tb_dmt_ec;
 
   // receive stream and cleaned sample check
   bit          rx_on          = 1'b0;
+  bit          rx_held        = 1'b0;
   int          sym_first      = 0;
   int          sym_last       = -1;
   int          check_mode     = CHECK_OFF;
@@ -542,6 +543,8 @@ module tb_dmt_ec;
   // sample t is captured at the clk_qtr edge rx_t0 + 4t
   task automatic drive_receive();
     longint t;
+    if (rx_held)
+      return;
     if (!rx_on) begin
       rx_data  = '0;
       tap_data = '0;
@@ -1091,6 +1094,29 @@ module tb_dmt_ec;
         wait_cycles(64);
         apply_window_model(window, window - 1);
       end
+    end
+    error_threads--;
+  endtask
+
+  // error_mem words from the given one on, one every 4 cycles
+  task automatic send_error_words(input int first_word, input int count, input longint first);
+    longint target;
+    error_threads++;
+    for (int i = 0; i < count && !scenario_abort; i++) begin
+      target = first + longint'(ERROR_SPACING) * i;
+      forever begin
+        @(half_drive);
+        if (scenario_abort || cycle + 2 >= target)
+          break;
+      end
+      if (scenario_abort)
+        break;
+      if (cycle + 2 != target)
+        fail($sformatf("error word %0d offered late", first_word + i));
+      err_valid = 1'b1;
+      err_data  = error_mem[first_word + i];
+      @(half_drive);
+      err_valid = 1'b0;
     end
     error_threads--;
   endtask
@@ -1745,7 +1771,7 @@ module tb_dmt_ec;
     longint reader_done;
     logic [31:0] value;
     load_case("workload");
-    watchdog_cycles = 280000;
+    watchdog_cycles = 420000;
     power_on_reset();
     load_registers(1'b0);
     plan_timeline(cycle + 64);
@@ -1786,6 +1812,81 @@ module tb_dmt_ec;
     wait_until(rx_sym_edge(5) + 1000);
     expect_status(STATUS_LOCKED, 1'b0, "LOCKED after a missing rx_sym");
     wait_judged(plain_hi - 1);
+    reader_windows();
+  endtask
+
+  // A new tracking run. Receive symbol 1 chooses the replica of symbol 4,
+  // and the pass of symbol 5 completes between that choice and rx_sym 1, so
+  // the window of receive symbol 1 still pairs its errors with symbol 4.
+  // Those errors come late, the last one with rx_sym 3, and the window of
+  // receive symbol 2 takes the error tones that follow at the full rate.
+  localparam int OLD_WORDS    = 129;
+  localparam int STREAM_WORDS = 385;
+
+  task automatic reader_windows();
+    logic [31:0] readback [TONES];
+    logic [31:0] expected [TONES];
+    int old_base;
+    int new_base;
+    int matched;
+    int bad;
+    int planned_bad;
+    check_mode = CHECK_OFF;
+    ctrl_value = ctrl_value | CTRL_ADAPT;
+    reg_write(REG_CTRL, ctrl_value);
+    plan_timeline(cycle + 64);
+    symbol_shift[5] = rx_sym_edge(1) - 8036 - last_tone_edge(5);
+    symbol_shift[4] = last_tone_edge(5) - 9000 - last_tone_edge(4);
+    start_receive(0, 3, 0);
+    check_mode = CHECK_OFF;
+    fork
+      play_tones(4, 5, 0, 1'b0);
+    join_none
+
+    // pass 5 ends inside the 400 cycles before rx_sym 1
+    wait_until(rx_sym_edge(1) - 400);
+    expect_reg(REG_REPLICA_COUNT, 32'd5, '1, "REPLICA_COUNT at the choice of receive symbol 1");
+    wait_until(rx_sym_edge(1));
+    expect_reg(REG_REPLICA_COUNT, 32'd6, '1, "REPLICA_COUNT at rx_sym 1");
+
+    // the window of receive symbol 1 closes between two error tones
+    send_error_words(0, STREAM_WORDS, rx_sym_edge(3) - longint'(ERROR_SPACING) * (OLD_WORDS - 1));
+    wait_cycles(200);
+    expect_counters(-1, 0, 0, 6, STREAM_WORDS, "after the windows of the new tracking run");
+
+    // Where the window closes depends on the pipelines of the two ports, so
+    // the split of the stream is found from the coefficients.
+    reg_write(REG_COEF_INDEX, 32'd0);
+    for (int k = 0; k < TONES; k++)
+      reg_read(REG_COEF_DATA, readback[k]);
+    old_base = (4 % nsym) * TONES;
+    new_base = (5 % nsym) * TONES;
+    matched = -1;
+    planned_bad = 0;
+    for (int split = OLD_WORDS - 4; split <= OLD_WORDS + 4 && matched < 0; split++) begin
+      expected = h_model;
+      for (int i = 0; i < STREAM_WORDS; i++)
+        if (i < split)
+          expected[i] = add_delta(expected[i], lms_delta(error_mem[i], tone_mem[old_base + i], step));
+        else
+          expected[i - split] = add_delta(expected[i - split],
+                                          lms_delta(error_mem[i], tone_mem[new_base + i - split], step));
+      bad = 0;
+      foreach (readback[k])
+        if (readback[k] !== expected[k])
+          bad++;
+      if (bad == 0)
+        matched = split;
+      if (split == OLD_WORDS)
+        planned_bad = bad;
+    end
+    if (matched < 0) begin
+      fail($sformatf("coefficients match no split of the error stream, %0d differ at a split after %0d tones",
+                     planned_bad, OLD_WORDS));
+    end else begin
+      note($sformatf("window of receive symbol 1 closed after %0d error tones", matched));
+      h_model = expected;
+    end
   endtask
 
   // ADAPT set in mid-traffic, then again with the release of a RESTART
@@ -1805,10 +1906,12 @@ module tb_dmt_ec;
     wait_until(last_tone_edge(1) + 10000);
     ctrl_value = ctrl_value | CTRL_ADAPT;
     reg_write(REG_CTRL, ctrl_value);
+
+    // These errors come one clk_half cycle off the clk_qtr edges
     fork
-      play_windows(1, 1, FREE_ERROR_DELAY);
+      play_windows(1, 1, FREE_ERROR_DELAY + 2);
     join_none
-    wait_until(rx_sym_edge(2) + FREE_ERROR_DELAY + ERROR_SPACING * TONES + 200);
+    wait_until(rx_sym_edge(2) + FREE_ERROR_DELAY + 2 + ERROR_SPACING * TONES + 200);
     expect_counters(0, 0, TONES, 3, TONES, "after window 1");
     check_coefficients("coefficients after window 1");
 
@@ -2065,32 +2168,28 @@ module tb_dmt_ec;
     reg_read(REG_REPLICA_CYCLES, value);
     if (value < interval - 8 || value > interval + 8)
       fail($sformatf("REPLICA_CYCLES %0d after completions %0d cycles apart", value, interval));
+
+    // No rx_sym has come, so no buffer is chosen or played, and the pass of
+    // symbol 3 starts at once on buffer 1, which still holds symbol 1.
+    partial_symbol(3, TONES);
+    wait_cycles(3000);
+    expect_status(STATUS_ENGINE_BUSY, 1'b1, "ENGINE_BUSY in the pass into an unplayed buffer");
+    wait_cycles(PASS_DEADLINE - 3000);
+    expect_reg(REG_REPLICA_COUNT, 32'd3, '1, "REPLICA_COUNT after a pass into an unplayed buffer");
     shift_mode_reset();
   endtask
 
-  // In shift mode every domain runs on the clk_core pin and the domain
+  // With scan_mode at 1 every domain runs on the clk_core pin and the domain
   // resets follow rst_n directly, so the register file answers at the full
   // clock rate and the datapath is out of reset as soon as rst_n is. Inputs
   // change 1 ps after a rising edge here, because every edge is a transfer.
-  task automatic shift_mode_reset();
-    logic [31:0] value;
-    bit          address_done;
-    bit          address_now;
-    bit          data_done;
-    @(negedge clk_core);
-    rst_n = 1'b0;
-    scan_mode = 1'b1;
-    wait_cycles(4);
-    @(negedge clk_core);
-    if (s_axi_arready !== 1'b0)
-      fail("arready high in reset in shift mode");
-    rst_n = 1'b1;
-    wait_cycles(8);
-
+  task automatic scan_read(input logic [11:0] address, output logic [31:0] value, output bit data_done);
+    bit address_done;
+    bit address_now;
     @(posedge clk_core);
     #0.001;
     s_axi_arvalid = 1'b1;
-    s_axi_araddr  = REG_STATUS;
+    s_axi_araddr  = address;
     s_axi_rready  = 1'b1;
     address_done = 1'b0;
     data_done = 1'b0;
@@ -2111,12 +2210,44 @@ module tb_dmt_ec;
     end
     s_axi_arvalid = 1'b0;
     s_axi_rready  = 1'b0;
+  endtask
+
+  task automatic shift_mode_reset();
+    logic [31:0] value;
+    bit          data_done;
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    @(negedge clk_core);
+    if (s_axi_arready !== 1'b0)
+      fail("arready high in reset in shift mode");
+    rst_n = 1'b1;
+    wait_cycles(8);
+
+    scan_read(REG_STATUS, value, data_done);
     if (!data_done)
       fail("STATUS read in shift mode not completed");
     else if (value[STATUS_DATAPATH_RST] !== 1'b0)
       fail($sformatf("STATUS in shift mode after rst_n: 0x%08h", value));
     else
       note($sformatf("STATUS in shift mode after rst_n: 0x%08h", value));
+
+    // In capture (scan_en at 0) an rx_sym held for four cycles meets one
+    // phase 0 and starts tracking in the clk_core part of the reader.
+    @(posedge clk_core);
+    #0.001;
+    rx_held = 1'b1;
+    rx_sym  = 1'b1;
+    repeat (4) @(posedge clk_core);
+    #0.001;
+    rx_sym = 1'b0;
+    scan_read(REG_STATUS, value, data_done);
+    rx_held = 1'b0;
+    if (!data_done)
+      fail("STATUS read in capture not completed");
+    else if (value[STATUS_LOCKED] !== 1'b1 || value[STATUS_DATAPATH_RST] !== 1'b0)
+      fail($sformatf("STATUS in capture after an rx_sym: 0x%08h", value));
 
     @(negedge clk_core);
     rst_n = 1'b0;
