@@ -4,6 +4,35 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+set hold_margin 0.05
+
+# ----------------------------------------------------------------------------
+# Hold repair of one mode and corner
+# ----------------------------------------------------------------------------
+
+# The flow session holds both corners, and a divided clock's latency then
+# mixes them, so some hold misses only show with one corner loaded. The
+# main run below starts this session once for each mode and corner.
+if {[info exists ::env(HOLD_MODE)]} {
+    set mode $::env(HOLD_MODE)
+    load_database $flow_dir/clock_tree.odb
+    set ::clock_tree_built 1
+    read_sdc constraints/dmt_ec_$mode.sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+
+    if {$mode eq "func" && $flow_corners eq "slow"} {
+        write_stage_summary clock_tree $reports_dir/clock_tree_summary.txt
+    }
+    write_db $flow_dir/clock_tree.odb
+    exit
+}
+
 load_database $flow_dir/place.odb
 read_flow_constraints
 
@@ -12,6 +41,7 @@ set dbu   [$block getDefUnits]
 
 set clock_buffer    sg13g2_buf_16
 set trunk_buffer    sg13g2_buf_8
+set trunk_spacing   450
 set padding_buffer  sg13g2_buf_2
 set cluster_size    8
 set cluster_spread  60
@@ -44,6 +74,27 @@ proc move_driver {net_name prefix location} {
     lassign $location x y
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
+}
+
+# Trunk buffers from the pins' driver towards target, spaced evenly at
+# about trunk_spacing. The last buffer sits at the target when at_target
+# is 0, and one step short of it otherwise.
+proc build_trunk {iterms target name at_target} {
+    set net [[lindex $iterms 0] getNet]
+    lassign [location_of [$net getFirstOutput]] root_x root_y
+    lassign $target target_x target_y
+    set length [expr {abs($target_x - $root_x) + abs($target_y - $root_y)}]
+    set steps [expr {max(1, int(ceil($length / $::trunk_spacing)) - $at_target)}]
+    set divisor [expr {$steps + $at_target}]
+    for {set stage 0} {$stage < $steps} {incr stage} {
+        set fraction [expr {($stage + 1.0) / $divisor}]
+        set pins [lmap iterm $iterms {pin_of $iterm}]
+        insert_buffer -net [[[lindex $iterms 0] getNet] getName] -load_pins $pins \
+            -buffer_cell $::trunk_buffer -buffer_name ${name}_$stage -net_name ${name}_net_$stage
+        move_driver [[[lindex $iterms 0] getNet] getName] ${name}_$stage \
+            [list [expr {$root_x + $fraction * ($target_x - $root_x)}] \
+                  [expr {$root_y + $fraction * ($target_y - $root_y)}]]
+    }
 }
 
 proc output_net {inst} {
@@ -236,22 +287,78 @@ foreach macro $macros {
     [$macro findITerm A_CLK] connect [[$leaf_buffer findITerm A] getNet]
 }
 
-# Each gate gets a buffer beside the root buffer, which drives the wire to
-# the gate. Each SRAM gets one beside its clock pin.
+# Each gate gets trunk buffers spaced evenly on the way from the root
+# buffer, about one per trunk_spacing. One buffer beside the root drove up
+# to 900 um of wire and left 530 ps of slew on the gate's clock pin at the
+# typical corner. Each SRAM gets one buffer beside its clock pin.
 estimate_parasitics -placement
 foreach inst [concat $gates $macros] {
     set clock_pin [expr {[[$inst getMaster] isBlock] ? [$inst findITerm A_CLK] : [$inst findITerm CLK]}]
     set name [string map {. _} [$inst getName]]_clock
-    set role [expr {[[$inst getMaster] isBlock] ? "leaf" : "trunk"}]
-    set parent [[$clock_pin getNet] getFirstOutput]
-    insert_buffer -net [[$clock_pin getNet] getName] -load_pins [pin_of $clock_pin] \
-        -buffer_cell $trunk_buffer -buffer_name ${name}_$role -net_name $name
-    if {$role eq "trunk"} {
-        move_driver [[$clock_pin getNet] getName] ${name}_$role [location_of $parent]
-    } else {
-        move_driver [[$clock_pin getNet] getName] ${name}_$role [location_of $clock_pin]
+    if {[[$inst getMaster] isBlock]} {
+        insert_buffer -net [[$clock_pin getNet] getName] -load_pins [pin_of $clock_pin] \
+            -buffer_cell $trunk_buffer -buffer_name ${name}_leaf -net_name $name
+        move_driver [[$clock_pin getNet] getName] ${name}_leaf [location_of $clock_pin]
+        continue
+    }
+    build_trunk [list $clock_pin] [location_of $clock_pin] ${name}_trunk 1
+}
+
+# ----------------------------------------------------------------------------
+# Far leaf sinks
+# ----------------------------------------------------------------------------
+
+# The clk_half tree has few sinks spread over the AXI and west ports, and
+# some of its leaf buffers sit up to 1,050 um from their registers, which
+# gave 480 ps of clock pin slew at the typical corner. Sinks beyond
+# leaf_reach of their leaf buffer are grouped by distance and each group
+# gets a trunk of its own.
+set leaf_reach 300
+set leaf_count 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+        continue
+    }
+    lassign [location_of $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [output_net $inst] eq "NULL" || [is_tree_buffer $inst]} {
+            continue
+        }
+        lassign [location_of $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+            lappend far $iterm
+        }
+    }
+    while {[llength $far] > 0} {
+        lassign [location_of [lindex $far 0]] first_x first_y
+        set group {}
+        set rest {}
+        foreach iterm $far {
+            lassign [location_of $iterm] x y
+            if {abs($x - $first_x) + abs($y - $first_y) <= 2 * $cluster_spread} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set far $rest
+        set xs {}
+        set ys {}
+        foreach iterm $group {
+            lassign [location_of $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                         [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        build_trunk $group $centre leaf_trunk_$leaf_count 1
+        incr leaf_count
     }
 }
+puts "far leaf groups: $leaf_count"
 
 # ----------------------------------------------------------------------------
 # Latency balancing
@@ -363,7 +470,40 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100
+repair_timing -setup -repair_tns 100
+
+# Setup repair strings sg13g2_buf_1 rebuffer cells in series on side
+# branches, up to 34 deep, and then misses on those branches. Every
+# rebuffer that drives or is driven by another rebuffer is removed by name
+# and setup is repaired again without buffering. remove_buffers with an
+# empty list would strip every buffer, the clock trees too.
+proc rebuffer_chains {} {
+    set names [dict create]
+    foreach inst [$::block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [[output_net $inst] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match rebuffer* [$load getName]]} {
+                dict set names [$inst getName] 1
+                dict set names [$load getName] 1
+            }
+        }
+    }
+    dict keys $names
+}
+
+set chained [rebuffer_chains]
+puts [format "rebuffer cells in series: %d" [llength $chained]]
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing -setup -skip_buffering -repair_tns 100
+    puts [format "rebuffer cells in series after repair: %d" [llength [rebuffer_chains]]]
+}
+
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -398,6 +538,30 @@ foreach clock {clk_core clk_half clk_qtr} {
 close $handle
 
 report_cts -out_file $reports_dir/clock_tree_cts.txt
-write_stage_summary clock_tree $reports_dir/clock_tree_summary.txt
-
 write_db $flow_dir/clock_tree.odb
+
+# ----------------------------------------------------------------------------
+# Hold one corner at a time, and checks
+# ----------------------------------------------------------------------------
+
+# Sessions of their own, which each rewrite the database. The last one,
+# functional at the slow corner, writes the stage summary.
+foreach {mode corner} {func fast shift fast shift slow func slow} {
+    exec env HOLD_MODE=$mode FLOW_CORNER=$corner \
+        openroad -no_init -exit [info script] > $flow_dir/logs/clock_tree_hold_${mode}_$corner.log 2>@1
+}
+
+# A missed limit is reported and the stage goes on, but a check that
+# can't run stops it.
+set status [catch {
+    exec env CHECK_ODB=$flow_dir/clock_tree.odb CHECK_REPORT=$reports_dir/clock_tree_checks.txt \
+        CHECK_WORK=$flow_dir/clock_tree_checks \
+        openroad -no_init -no_splash -exit scripts/clock_tree_checks.tcl 2>@1
+} output options]
+puts $output
+if {$status && [lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS" \
+        && [lindex [dict get $options -errorcode] 2] == 1} {
+    puts "clock_tree: checks report misses, see $reports_dir/clock_tree_checks.txt"
+} elseif {$status} {
+    error "clock tree checks could not run"
+}

@@ -25,6 +25,10 @@ set corner_libs [dict create \
     fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                $sram_lib_dir/${sram_name}_fast_1p32V_m55C.lib]]
 
+# Clock pin slew is judged at the typical corner, in a session of its own
+set typical_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $sram_lib_dir/${sram_name}_typ_1p20V_25C.lib]
+
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
@@ -68,8 +72,13 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 
-define_corners slow fast
-foreach corner {slow fast} {
+# Hold is repaired again one corner a session, as sign-off reads it
+set flow_corners {slow fast}
+if {[info exists ::env(FLOW_CORNER)]} {
+    set flow_corners $::env(FLOW_CORNER)
+}
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
     foreach lib [dict get $corner_libs $corner] {
         read_liberty -corner $corner $lib
     }

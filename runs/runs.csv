@@ -12,3 +12,9 @@ c01-clock-trees,global_route,58945,6831,51.3,-1.150,-85.5,,0,,3.526
 c01-clock-trees,clock_tree,62094,8699,53.7,-1.200,-7.863,-0.003,,,3.526
 r01-route-trial,global_route,61823,9035,52.7,-7.899,-837.9,-8.501,0,,3.526
 r01-route-trial,route,61823,9035,52.7,-7.459,-660.6,-8.082,0,0,3.526
+c02-clock-repair,place,58793,6181,51.0,-0.318,-1.708,-0.695,,,3.576
+c02-clock-repair,global_route,58793,6181,51.0,-1.470,-93.18,,0,,3.576
+c02-clock-repair,clock_tree,61901,7806,53.5,-0.021,-0.065,0.052,,,3.576
+r02-route-eco,global_route,62094,8699,53.7,-1.826,-100.1,-0.484,0,,3.526
+r02-route-eco,route,62732,9057,54.0,-2.064,-9.8,-0.080,0,0,3.526
+r02-route-eco,eco,62781,9065,54.0,-0.365,-5.7,-0.079,0,0,3.526

@@ -4,10 +4,15 @@
 include = "signoff/dmt_ec.limits.toml"
 design = "design.json"
 
+# The flow's build folder; a copy of a finished run can be judged with
+# -D flow=FOLDER while the flow goes on
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # The kit's own SRAM views, since the flow platform's copies give A_DOUT a
 # maximum capacitance of zero
