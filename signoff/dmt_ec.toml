@@ -62,3 +62,8 @@ reason = "in shift mode the domain resets follow rst_n through the bypass muxes,
 what = "constant_output"
 names = ["s_axi_rresp", "s_axi_bresp[0]"]
 reason = "reads always answer OKAY, and writes answer OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is 32 bits wide and word aligned, so the byte offset within a word is not decoded"
