@@ -102,20 +102,25 @@ $(STAMPS)/clock_tree.sha256: $(FLOW_DIR)/place.odb flow/clock_tree.tcl $(SETUP) 
 $(FLOW_DIR)/clock_tree.odb: $(STAMPS)/clock_tree.sha256
 	$(call run_openroad,flow/clock_tree.tcl,clock_tree)
 
-$(STAMPS)/route.sha256: $(FLOW_DIR)/clock_tree.odb flow/route.tcl $(SETUP) $(FLOW_SDC) FORCE
+$(STAMPS)/route.sha256: $(FLOW_DIR)/clock_tree.odb flow/route.tcl flow/report.tcl $(SETUP) $(FLOW_SDC) FORCE
 	@$(STAMP)
-$(FLOW_DIR)/route.odb: $(STAMPS)/route.sha256
+$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef &: $(STAMPS)/route.sha256
 	$(call run_openroad,flow/route.tcl,route)
+	@cat $(REPORTS)/route_figures.txt
 
-$(STAMPS)/finish.sha256: $(FLOW_DIR)/route.odb flow/finish.tcl $(SETUP) $(FLOW_SDC) FORCE
-	@$(STAMP)
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds &: $(STAMPS)/finish.sha256
-	$(call run_openroad,flow/finish.tcl,finish)
-
-$(STAMPS)/eco.sha256: $(FLOW_DIR)/final.odb flow/eco.tcl $(SETUP) $(FLOW_SDC) FORCE
+# The ECO round repairs the routed database and finish fills and streams
+# its result, so the sign-off files always hold the repaired design.
+$(STAMPS)/eco.sha256: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/eco.tcl flow/report.tcl $(SETUP) $(FLOW_SDC) FORCE
 	@$(STAMP)
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sha256
 	$(call run_openroad,flow/eco.tcl,eco)
+	@cat $(REPORTS)/eco_figures.txt
+
+$(STAMPS)/finish.sha256: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/stream_gds.py $(SETUP) $(FLOW_SDC) FORCE
+	@$(STAMP)
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds &: $(STAMPS)/finish.sha256
+	$(call run_openroad,flow/finish.tcl,finish)
+	@grep '^stream_gds' $(LOGS)/stream_gds.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -123,10 +128,26 @@ $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sha256
 
 .PHONY: views
 
-views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(MODE_SDC)
+VIEW_FILES := $(addprefix $(VIEWS)/dmt_ec, .gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef) \
+              $(addprefix $(VIEWS)/,$(notdir $(MODE_SDC)))
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/dmt_ec.lef $(VIEWS)/dmt_ec_slow.spef $(VIEWS)/dmt_ec_fast.spef &: $(FLOW_DIR)/final.odb flow/views.tcl
 	$(call run_openroad,flow/views.tcl,views)
-	cp $(FLOW_DIR)/final.gds $(VIEWS)/dmt_ec.gds
-	cp $(MODE_SDC) $(VIEWS)/
+
+# One corner per session
+$(VIEWS)/dmt_ec_%.lib: $(FLOW_DIR)/final.odb $(VIEWS)/dmt_ec_%.spef flow/views.tcl constraints/dmt_ec_func.sdc
+	VIEW_CORNER=$* $(call run_openroad,flow/views.tcl,views_$*)
+
+$(VIEWS)/dmt_ec.gds: $(FLOW_DIR)/final.gds
+	cp $< $@
+
+$(VIEWS)/dmt_ec.v: $(FLOW_DIR)/final.v
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -195,8 +216,20 @@ ci: model-test vectors-check check-scripts xcheck bench ci-flow early
 
 .PHONY: signoff clean
 
-signoff: finish eco views
-	$(SIGNOFF) run $(CONFIG)
+# Every check runs, and the target fails when any of them fails
+signoff: views
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
+	scripts/xcheck.sh $(FLOW_DIR)/final.v || status=1; \
+	scripts/scan_shift.sh $(FLOW_DIR)/final.v || status=1; \
+	CLOCK_ODB=$(FLOW_DIR)/final.odb \
+	CLOCK_SPEF_SLOW=$(VIEWS)/dmt_ec_slow.spef CLOCK_SPEF_FAST=$(VIEWS)/dmt_ec_fast.spef \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
+	FLOORPLAN_ODB=$(FLOW_DIR)/final.odb \
+	    openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR) $(STAMPS) $(VIEWS)

@@ -1,0 +1,168 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+load_database $flow_dir/route.odb
+
+# Port budgets count from the mean arrival of the built trees
+set ::clock_tree_built 1
+read_flow_constraints
+
+# Parasitics of the routed nets, extracted at the end of routing
+set spef $flow_dir/route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+
+set figures $reports_dir/eco_figures.txt
+file delete $figures
+write_corner_figures before $figures
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Pass through
+# ----------------------------------------------------------------------------
+
+# A routed design that meets timing and the electrical limits is passed on
+# unchanged, because every change costs a detailed route of its own.
+set setup_worst [sta::worst_slack -max]
+set hold_worst  [sta::worst_slack -min]
+# The fanout count is left out, because it crashes OpenSTA here
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "Routed: setup %.3f ns, hold %.3f ns, %d slew and load misses" \
+    $setup_worst $hold_worst $electrical]
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
+    puts "No violators, the routed database is passed on"
+    write_db $flow_dir/eco.odb
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cell, master and place of every instance before the repair
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+
+# Weak drivers on long routed nets come first, since their slew spoils
+# every path through them.
+repair_design
+
+# Buffer removal, pin swaps and cloning move loads between nets of cells
+# that keep their master and place, which the net tracking below would miss.
+set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+if {$setup_worst < 0.0} {
+    repair_timing -setup -repair_tns 100 {*}$repair_options
+}
+repair_timing -hold -hold_margin 0.03 {*}$repair_options
+
+# Only new and resized cells may move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        continue
+    }
+    lassign [dict get $before $name] master location status
+    if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Touched nets
+# ----------------------------------------------------------------------------
+
+# Nets on new, resized or moved cells lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed 1
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+    }
+    if {!$changed} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "ECO: [dict size $touched] nets touched, $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set diode_cell sg13g2_antennanp
+set drc_report $reports_dir/eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Rerouted long nets can break the antenna rule again. A net that still
+# breaks it after four rounds is left to the sign-off antenna check.
+set antenna_rounds 0
+set antenna_nets [check_antennas -report_file $reports_dir/eco_antenna.rpt]
+while {$antenna_nets > 0 && $antenna_rounds < 4} {
+    incr antenna_rounds
+    repair_antennas $diode_cell -ratio_margin 20
+    check_placement
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
+    set antenna_nets [check_antennas -report_file $reports_dir/eco_antenna.rpt]
+}
+if {$antenna_nets > 0} {
+    puts "Antenna violations on $antenna_nets nets remain, see $reports_dir/eco_antenna.rpt"
+}
+
+write_db $flow_dir/eco.odb
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $flow_dir/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/eco.spef
+}
+write_corner_figures after $figures
+
+set handle [open $figures a]
+puts $handle [format "%-24s %d" eco_nets $destroyed]
+puts $handle [format "%-24s %d" eco_markers [count_route_markers $drc_report]]
+puts $handle [format "%-24s %d" antenna_rounds $antenna_rounds]
+puts $handle [format "%-24s %d" antenna_nets $antenna_nets]
+close $handle
+write_stage_summary eco $reports_dir/eco_summary.txt

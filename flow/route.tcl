@@ -1,0 +1,135 @@
+# ============================================================================
+# route.tcl : global routing, antenna repair and detailed routing
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+load_database $flow_dir/clock_tree.odb
+
+# Port budgets count from the mean arrival of the built trees
+set ::clock_tree_built 1
+read_flow_constraints
+
+set figures $reports_dir/route_figures.txt
+file delete $figures
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Signals stay on Metal2 to Metal5, with Metal1 left to pin access. The
+# supplies use Metal1 rails, Metal5 and TopMetal1, and TopMetal2 belongs to
+# the chip, so no net goes above Metal5.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# An overflow stops the stage here, before detailed routing
+global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $reports_dir/route_congestion.rpt
+
+estimate_parasitics -global_routing
+write_corner_figures global_route $figures
+
+# ----------------------------------------------------------------------------
+# Repair at global route
+# ----------------------------------------------------------------------------
+
+# Setup repair at global route is slow, so a small miss is left to the ECO
+# round on extracted parasitics. Hold is repaired on any miss.
+set setup_floor -0.3
+set setup_worst [sta::worst_slack -max]
+set hold_worst  [sta::worst_slack -min]
+puts [format "Global route: setup %.3f ns, hold %.3f ns" $setup_worst $hold_worst]
+
+if {$setup_worst < $setup_floor || $hold_worst < 0.0} {
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
+
+    estimate_parasitics -global_routing
+    if {$setup_worst < $setup_floor} {
+        repair_timing -setup -setup_margin 0.0 -repair_tns 100
+    }
+    repair_timing -hold -hold_margin 0.03
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
+
+    estimate_parasitics -global_routing
+    write_corner_figures repaired $figures
+}
+
+# ----------------------------------------------------------------------------
+# Antennas before detailed routing
+# ----------------------------------------------------------------------------
+
+set diode_cell sg13g2_antennanp
+repair_antennas $diode_cell -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+# New diodes and buffers need their supply pins joined
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set drc_report $reports_dir/route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Each round of antenna repair reroutes the changed nets. A net that still
+# breaks the rule after four rounds is left to the sign-off antenna check.
+set antenna_rounds 0
+set antenna_nets [check_antennas -report_file $reports_dir/route_antenna.rpt]
+while {$antenna_nets > 0 && $antenna_rounds < 4} {
+    incr antenna_rounds
+    repair_antennas $diode_cell -ratio_margin 20
+    check_placement
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
+    set antenna_nets [check_antennas -report_file $reports_dir/route_antenna.rpt]
+}
+if {$antenna_nets > 0} {
+    puts "Antenna violations on $antenna_nets nets remain, see $reports_dir/route_antenna.rpt"
+}
+
+set markers [count_route_markers $drc_report]
+if {$markers > 0} {
+    puts "Detailed route left $markers markers, see $drc_report"
+}
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+# The router's patches are lost in extraction, so the database is written
+# first.
+write_db $flow_dir/route.odb
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $flow_dir/route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/route.spef
+}
+write_corner_figures route $figures
+
+set handle [open $figures a]
+puts $handle [format "%-24s %d" route_markers $markers]
+puts $handle [format "%-24s %d" antenna_rounds $antenna_rounds]
+puts $handle [format "%-24s %d" antenna_nets $antenna_nets]
+close $handle
+
+write_stage_summary route $reports_dir/route_summary.txt
+file delete $reports_dir/route_setup.txt $reports_dir/route_hold.txt
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 \
+        -format full_clock_expanded >> $reports_dir/route_setup.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 \
+        -format full_clock_expanded >> $reports_dir/route_hold.txt
+}
