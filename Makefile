@@ -188,9 +188,9 @@ ci-flow: flow-checks check-floorplan check-floorplan-fails
 
 .PHONY: bench model-test vectors vectors-check check-scripts xcheck ci
 
-# Lock, design and bench with mutants; coverage joins at RTL freeze
+# Lock, design, bench, coverage and mutants
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 model-test:
 	python3 model/test_model.py
