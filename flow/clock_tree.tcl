@@ -6,6 +6,13 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set hold_margin 0.05
 
+# Slew and load margins, in percent of the Liberty limits. The flow holds
+# the slow and fast corners, while sign-off also judges typical, where the
+# SRAM inputs allow 0.476 ns against 0.595 ns at slow. Routing also adds
+# about a third to the load that placement estimates.
+set slew_margin 20
+set cap_margin  25
+
 # ----------------------------------------------------------------------------
 # Hold repair of one mode and corner
 # ----------------------------------------------------------------------------
@@ -22,9 +29,12 @@ if {[info exists ::env(HOLD_MODE)]} {
     estimate_parasitics -placement
 
     repair_timing -hold -hold_margin $hold_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     detailed_placement
     check_placement -verbose
     estimate_parasitics -placement
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > $reports_dir/clock_tree_electrical_${mode}_$flow_corners.txt
 
     if {$mode eq "func" && $flow_corners eq "slow"} {
         write_stage_summary clock_tree $reports_dir/clock_tree_summary.txt
@@ -143,6 +153,33 @@ proc statistics {values} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     list $low $high $mean
 }
+
+# ----------------------------------------------------------------------------
+# Clock port buffer
+# ----------------------------------------------------------------------------
+
+# The port net drove both dividers and the root delay cell, and sign-off
+# allows a clock port to drive one register at most. One strong buffer
+# beside the pin takes every load, so the dividers stay one buffer from
+# the pin and ahead of every tree. insert_buffer crashes without a buffer
+# and net name, and it refuses a do-not-touch load, so the root delay
+# cell is released for the insertion only.
+set port [$block findBTerm clk_core]
+set port_loads {}
+foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend port_loads $iterm
+    }
+}
+unset_dont_touch [get_cells $core_delay_cell]
+insert_buffer -net [[$port getNet] getName] -load_pins [lmap iterm $port_loads {pin_of $iterm}] \
+    -buffer_cell $clock_buffer -buffer_name clk_core_port_buffer -net_name clk_core_port_tree
+set_dont_touch [get_cells $core_delay_cell]
+set pin_box  [$port getBBox]
+set core_box [$block getCoreArea]
+move_driver [[[lindex $port_loads 0] getNet] getName] clk_core_port_buffer \
+    [list [expr {max([$core_box xMin], min([$core_box xMax], [$pin_box xCenter])) / double($dbu)}] \
+          [expr {max([$core_box yMin], min([$core_box yMax], [$pin_box yCenter])) / double($dbu)}]]
 
 # ----------------------------------------------------------------------------
 # Roots and sinks kept out of the tree builder
@@ -470,6 +507,8 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
 # Setup repair strings sg13g2_buf_1 rebuffer cells in series on side
@@ -504,6 +543,7 @@ if {[llength $chained] > 0} {
 }
 
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

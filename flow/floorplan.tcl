@@ -36,6 +36,46 @@ if {[llength $abc_buffers]} {
 # chains are stitched after global placement.
 scan_replace
 
+# The dividers on the clk_core port net are clock generators that shift
+# mode bypasses through the clock muxes. They go back to plain flops, so
+# that scan_en and the chains never reach a register clocked at the pin.
+set dividers {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$inst findITerm SCD] eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    if {[llength [[$clock_pin getNet] getBTerms]]} {
+        lappend dividers $inst
+    }
+}
+foreach inst $dividers {
+    set name   [$inst getName]
+    set plain  [regsub {^sg13g2_s} [[$inst getMaster] getName] sg13g2_]
+    set master [[ord::get_db] findMaster $plain]
+    if {$master eq "NULL"} {
+        error "$name: no plain flop $plain"
+    }
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net} $connections {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            $iterm connect $net
+        }
+    }
+}
+puts "dividers kept out of scan: [llength $dividers]"
+if {[llength $dividers] != 2} {
+    error "expected 2 dividers on the clk_core port net, found [llength $dividers]"
+}
+
 # ----------------------------------------------------------------------------
 # Core size
 # ----------------------------------------------------------------------------

@@ -21,12 +21,12 @@ set domain_roots [dict create \
     $qtr_mux_cell    clk_qtr]
 
 # Walks from a clock pin back through clock gates and buffers to a root.
-# Flops on the clk_core port net itself are the dividers.
+# The floorplan stage keeps the dividers on the port net out of scan.
 proc clock_domain {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]]} {
-            return divider
+            return unclocked
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
@@ -112,16 +112,6 @@ foreach inst $flops {
 # Chains per domain
 # ----------------------------------------------------------------------------
 
-# The dividers run from the port net ahead of the tree, so they go near
-# the end of the last clk_core chain, where hold toward them is never at
-# risk. The flop after them is the nearest single clk_core flop with a
-# reset, so that the hold fix on their scan path stays short.
-set dividers {}
-if {[dict exists $units divider]} {
-    set dividers [concat {*}[dict get $units divider]]
-    dict unset units divider
-}
-
 # A flop without a reset has its RESET_B on a tie cell
 proc has_reset {inst} {
     set pin [$inst findITerm RESET_B]
@@ -132,33 +122,8 @@ proc has_reset {inst} {
     expr {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
 }
 
-set divider_closer {}
-if {[llength $dividers]} {
-    lassign [[lindex $dividers end] getLocation] divider_x divider_y
-    set nearest 1e30
-    set kept {}
-    foreach unit [dict get $units clk_core] {
-        set flop [lindex $unit 0]
-        if {[llength $unit] == 1 && [has_reset $flop]} {
-            lassign [$flop getLocation] x y
-            set distance [expr {abs($x - $divider_x) + abs($y - $divider_y)}]
-            if {$distance < $nearest} {
-                set nearest $distance
-                set divider_closer $unit
-            }
-        }
-    }
-    set remaining {}
-    foreach unit [dict get $units clk_core] {
-        if {$unit ne $divider_closer} {
-            lappend remaining $unit
-        }
-    }
-    dict set units clk_core $remaining
-    lappend dividers {*}$divider_closer
-}
 if {[dict exists $units unclocked]} {
-    error "scan flops with no clock root: [llength [concat {*}[dict get $units unclocked]]]"
+    error "scan flops with no clock root or on the clk_core port net: [llength [concat {*}[dict get $units unclocked]]]"
 }
 
 set domains {clk_core clk_half clk_qtr}
@@ -167,8 +132,6 @@ foreach name $domains {
     set size($name) [llength [concat {*}[dict get $units $name]]]
     incr total $size($name)
 }
-incr size(clk_core) [llength $dividers]
-incr total [llength $dividers]
 
 # One chain per domain first, the rest by largest remainder of the share
 set remainders {}
@@ -261,9 +224,6 @@ foreach name $domains {
             incr chain
             incr index
         }
-    }
-    if {$name eq "clk_core"} {
-        lappend members {*}$dividers
     }
     set chain_members($chain) $members
     set chain_domain($chain) $name

@@ -18,3 +18,5 @@ c02-clock-repair,clock_tree,61901,7806,53.5,-0.021,-0.065,0.052,,,3.576
 r02-route-eco,global_route,62094,8699,53.7,-1.826,-100.1,-0.484,0,,3.526
 r02-route-eco,route,62732,9057,54.0,-2.064,-9.8,-0.080,0,0,3.526
 r02-route-eco,eco,62781,9065,54.0,-0.365,-5.7,-0.079,0,0,3.526
+c03-port-buffer,place,58494,5882,50.9,-0.507,-24.663,-0.692,0,,3.576
+c03-port-buffer,clock_tree,61587,7554,53.4,-0.003,-0.003,0.074,,,3.576
