@@ -61,9 +61,10 @@ Hold uncertainty is 0.05 ns for every clock.
 
 The clock structure in ``ec_clock_reset`` is fixed as follows.
 
-* The clk_core port net drives the two divider registers and the root
-  delay cell ``u_core_delay`` (sg13g2_dlygate4sd1_1). Nothing else is
-  clocked from the port net.
+* The clk_core pin drives one buffer, placed by the flow, which drives the
+  two divider registers and the root delay cell ``u_core_delay``
+  (sg13g2_dlygate4sd1_1). Nothing else is clocked ahead of the trees, and
+  no register hangs on the pin itself.
 * The clk_core tree starts at the output of ``u_core_delay``. Its delay
   stands in for the divider clock-to-output, so that the three trees start
   at about the same time.
@@ -73,9 +74,11 @@ The clock structure in ``ec_clock_reset`` is fixed as follows.
   Because the test inputs come after the root delay, the three trees are
   balanced in scan capture as well as in functional mode.
 
-The divider registers run from the clk_core port at all times and are
+The divider registers run from the clk_core pin at all times and are
 never reset by rst_n, so they follow div_align while rst_n is asserted.
-They feed only the clock muxes and their own next state. The div_align
+They feed only the clock muxes and their own next state. They are clock
+generators that scan mode bypasses, so they are left out of the scan
+chains. The div_align
 capture register is an ordinary sink of the clk_core tree, because its port
 path must be clocked near the mean insertion delay. Its output reaches the
 divider registers on the next edge, a path from the tree back to the root
