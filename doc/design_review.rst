@@ -86,6 +86,14 @@ R17   The reader leaves the replica of the     serious   Choosing a buffer marks
       and unplayed, so a later symbol whose               (spec 8).
       tones are missing plays that stale
       replica instead of zeros.
+R18   The plan hangs the two divider registers  minor     The pin drives one buffer that  sign-off clocks check
+      on the clk_core pin. Sign-off rejects a             feeds the dividers and the
+      clock pin that drives registers with no             root delay cell (spec 2.1).
+      tree between.
+R19   Dividers swapped to scan flops turn         minor     The dividers stay plain flops   sign-off clocks check
+      scan_en and scan_in into port paths to              outside the chains; scan mode   in shift mode
+      registers clocked 2 ns ahead of the                 bypasses them (spec 2.1).
+      mean arrival in shift mode.
 ====  ===========================================  ========  ==============================  ===========================
 
 2. Open Items

@@ -20,3 +20,6 @@ r02-route-eco,route,62732,9057,54.0,-2.064,-9.8,-0.080,0,0,3.526
 r02-route-eco,eco,62781,9065,54.0,-0.365,-5.7,-0.079,0,0,3.526
 c03-port-buffer,place,58494,5882,50.9,-0.507,-24.663,-0.692,0,,3.576
 c03-port-buffer,clock_tree,61587,7554,53.4,-0.003,-0.003,0.074,,,3.576
+r03-final,global_route,61587,7554,53.4,-0.815,-98.8,-0.356,0,,3.576
+r03-final,route,61587,7554,53.4,-1.998,-18.8,-0.306,0,0,3.576
+r03-final,eco,62385,8053,53.7,-0.431,-0.49,-0.063,0,0,3.576
