@@ -47,7 +47,7 @@ lock, design, bench, coverage, mutants, gatesim    PASS
 size, structure, equiv, crossings                  PASS
 placement, macros, grid, antenna, routing, power   PASS
 corners, parasitics, sdc, constrained, exceptions  PASS
-lvs                                                PASS
+drc, lvs                                           PASS
 slack                                              FAIL (setup −0.617 ns)
 electrical                                         FAIL (46 slew, 43 load)
 clocks                                             FAIL (slew 167 ps, shift
@@ -62,6 +62,12 @@ The worst setup path, from the sign-off report::
     fail setup/func/slow_1p08V_125C: -0.61678 ns (at least 0),
     u_replica_reader.source_store[0]$_DFFE_PN0P_/Q to played_data[9]$_DFFE_PN0P_/D;
     31 of 14185 endpoints miss, by 5.698 ns in all
+
+The run wrote its main figures to ``runs/signoff.csv`` (setup slack
+−0.617 ns, hold slack +0.016 ns, power 59.7 mW on the workload, wire
+length 3.20 m). The verdict line was::
+
+    SIGNOFF FAIL dmt_ec (not signed off): 24 passed; failed: rtl, ir, slack, clocks, electrical
 
 4. Own checks
 =============
