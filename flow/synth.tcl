@@ -26,7 +26,10 @@ hierarchy -check -top $design_name
 # Coarse and fine passes, flat
 # ----------------------------------------------------------------------------
 
-synth -flatten -top $design_name -run :fine
+# FSM extraction is off, so that state registers keep their RTL encoding.
+# Sign-off cannot pair a one-hot u_fft.state with the RTL, and its clock gate
+# enable, which decodes the state, then fails every register of the engine.
+synth -flatten -nofsm -top $design_name -run :fine
 synth -top $design_name -run fine:check
 opt -purge
 

@@ -102,13 +102,15 @@ module ec_fft
   logic       store_valid;
   logic [9:0] store_pair;
 
-  assign tone_phase   = (state == STATE_TONE);
   assign ifft_phase   = (state == STATE_IFFT);
   assign output_phase = (state == STATE_OUTPUT);
 
+  // tone_phase is a register of its own, set and cleared with STATE_TONE,
+  // because it selects the split arithmetic on the engine's longest path.
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       state       <= STATE_IDLE;
+      tone_phase  <= 1'b0;
       stage       <= 4'd0;
       step        <= 10'd0;
       running     <= 1'b0;
@@ -124,6 +126,7 @@ module ec_fft
         STATE_IDLE: begin
           if (start_request) begin
             state       <= STATE_TONE;
+            tone_phase  <= 1'b1;
             running     <= 1'b1;
             pass_start  <= 1'b1;
             pass_buffer <= start_buffer;
@@ -133,9 +136,10 @@ module ec_fft
 
         STATE_TONE: begin
           if (phase == PHASE_3 && store_valid && store_pair == LAST_PAIR) begin
-            state <= STATE_IFFT;
-            stage <= 4'd0;
-            step  <= 10'd0;
+            state      <= STATE_IFFT;
+            tone_phase <= 1'b0;
+            stage      <= 4'd0;
+            step       <= 10'd0;
           end
         end
 
