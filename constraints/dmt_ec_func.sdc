@@ -111,6 +111,19 @@ set_output_delay {*}$outside -max $south_budget $south_outputs
 set_output_delay {*}$outside -min 0.0 $south_outputs
 
 # ----------------------------------------------------------------------------
+# Replica read hand-off
+# ----------------------------------------------------------------------------
+
+# The replica store read data and the reader's store select settle two
+# clk_core cycles ahead of every load of played_data, as the reader's
+# assertion checks, and their nets run around the replica macros. Setup
+# gets two cycles and hold stays at the launch edge.
+set replica_words [get_cells {repl*_rdata* u_replica_reader.source_store*}]
+set played_words  [get_cells {played_data*}]
+set_multicycle_path -setup 2 -from $replica_words -to $played_words
+set_multicycle_path -hold 1 -from $replica_words -to $played_words
+
+# ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------
 

@@ -96,9 +96,9 @@ start of phase 0 and phase 2. clk_qtr rises at the start of phase 0. The
 phase counter and the dividers apply the same div_align rule, so they
 never disagree.
 
-Crossings between the three clocks are timed as single clk_core cycles.
-No multicycle path is used. The logic keeps to these rules so that each
-transfer is seen exactly once:
+Crossings between the three clocks are timed as single clk_core cycles,
+and no multicycle path crosses between them. The logic keeps to these
+rules so that each transfer is seen exactly once:
 
 * a clk_core register read by a clk_half register changes only at the
   start of phase 1 or phase 3;
@@ -526,6 +526,16 @@ marks that buffer played and plays it, and marks the other buffer played
 as well, so that a replica older than the one chosen is never played
 later. When no such buffer exists it plays
 zeros and counts a replica miss in MISS_COUNT.
+
+The reader reads one replica word every 64 clk_core cycles and hands its
+four samples to the interpolator 4, 20, 36 and 52 cycles after the read.
+The replica store's read data register and the reader's store select
+both settle two cycles ahead of the first hand-off and hold until after
+the last one. The path from them to played_data is therefore the one
+multicycle path of the block, two clk_core cycles for setup with hold at
+the launch edge, because its nets run around the replica macros. An
+assertion in the reader checks that both are stable in the cycle before
+every load.
 
 The receive latency is exactly 3 clk_qtr cycles: the cleaned sample of the
 receive sample captured at clk_qtr edge e is driven on cln_data from edge

@@ -77,9 +77,9 @@ module ec_replica_reader
   // of that sample and has w[t] in its output register from edge t + 2. The
   // FIR has fir[t] from phase 2 of the same cycle, and the subtractor
   // registers cln[t] at edge t + 3. played_data is loaded 4 core cycles
-  // before the interpolator edge, from a read issued 3 cycles before that.
+  // before the interpolator edge, from a read issued 4 cycles before that.
   localparam int INTERP_LEAD  = 288;
-  localparam int FIRST_READ   = SYMBOL_CORE_CYCLES - INTERP_LEAD - 7;
+  localparam int FIRST_READ   = SYMBOL_CORE_CYCLES - INTERP_LEAD - 8;
   localparam int CHOICE_COUNT = SYMBOL_CORE_CYCLES - READER_LEAD_CYCLES;
   localparam int FIRST_WORD   = PLAY_OFFSET / 4;
 
@@ -320,9 +320,12 @@ module ec_replica_reader
   // Hand-off to the interpolator
   // --------------------------------------------------------------------------
 
-  // The word read at slot 25 is valid from count 28 (mod 64) and its lanes
+  // The word read at slot 24 is valid from count 27 (mod 64) and its lanes
   // are handed off at counts 28, 44, 60 and 76. The read data register of
-  // the store holds until the next read at count 89.
+  // the store holds until the next read at count 88. The store read data
+  // and source_store are therefore stable for two cycles ahead of every
+  // load of played_data, which the constraints give as a multicycle path,
+  // because these nets run around the replica macros.
   always_ff @(posedge clk or negedge dp_core_rst_n) begin
     if (!dp_core_rst_n) begin
       source_active <= 1'b0;
@@ -348,6 +351,14 @@ module ec_replica_reader
   end
 
   assign lane_sample = source_word[16*lane +: 16];
+
+  // Multicycle hand-off check
+  always @(posedge clk) begin
+    if (dp_core_rst_n && sample_slot && !track_break && source_active) begin
+      assert ($stable(source_store) && $stable(source_word))
+        else $error("replica word changed one cycle ahead of its hand-off");
+    end
+  end
 
   // Every hand-off register changes only at the start of phase 1, so the
   // clk_qtr interpolator sees each value at exactly one edge.

@@ -116,8 +116,9 @@ delayed=$(grep -c 'buf #0.1 (Q' "$out/cells.v" || true)
 start=$(date +%s.%N)
 
 # The SRAM model needs FUNCTIONAL, or it runs on the delayed copies of its
-# inputs that only a timing simulator drives.
-if ! iverilog -g2012 -DFUNCTIONAL "${options[@]}" -s xcheck_tb -o "$out/xcheck.vvp" \
+# inputs that only a timing simulator drives. Icarus has no \$stable, so the
+# RTL's assertions are left to the Verilator testbench.
+if ! iverilog -g2012 -gno-assertions -DFUNCTIONAL "${options[@]}" -s xcheck_tb -o "$out/xcheck.vvp" \
         tests/xcheck_tb.sv "${sources[@]}" \
         "$out/cells.v" "$cell_primitives" "$sram_model" "$sram_core" \
         > "$out/compile.log" 2>&1; then
