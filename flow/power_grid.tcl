@@ -25,6 +25,19 @@ set_dont_touch $root_delay
 
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
+# pdngen reads a macro's halo without its orientation, so above the pin edge
+# of an MX macro it kept the core grid 20 um away and left the rows there
+# without a via to TopMetal1. The halos are lifted while the grids are
+# defined and built, and placement keeps its own blockages.
+set halos {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+        lappend halos $inst [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+        $inst setHalo 0 0 0 0 0
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
@@ -50,6 +63,10 @@ add_pdn_connect -grid macro_grid -layers [list Metal4 $macro_strap_layer]
 add_pdn_connect -grid macro_grid -layers [list $macro_strap_layer $strap_layer]
 
 pdngen
+
+foreach {inst halo} $halos {
+    $inst setHalo {*}$halo 0
+}
 
 # ----------------------------------------------------------------------------
 # Checks
