@@ -104,19 +104,19 @@ $(FLOW_DIR)/clock_tree.odb: $(STAMPS)/clock_tree.sha256
 
 $(STAMPS)/route.sha256: $(FLOW_DIR)/clock_tree.odb flow/route.tcl flow/report.tcl $(SETUP) $(FLOW_SDC) FORCE
 	@$(STAMP)
-$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef &: $(STAMPS)/route.sha256
+$(FLOW_DIR)/route.odb $(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef &: $(STAMPS)/route.sha256
 	$(call run_openroad,flow/route.tcl,route)
 	@cat $(REPORTS)/route_figures.txt
 
 # The ECO round repairs the routed database and finish fills and streams
 # its result, so the sign-off files always hold the repaired design.
-$(STAMPS)/eco.sha256: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/eco.tcl flow/report.tcl $(SETUP) $(FLOW_SDC) FORCE
+$(STAMPS)/eco.sha256: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef flow/eco.tcl flow/report.tcl $(SETUP) $(FLOW_SDC) FORCE
 	@$(STAMP)
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sha256
 	$(call run_openroad,flow/eco.tcl,eco)
 	@cat $(REPORTS)/eco_figures.txt
 
-$(STAMPS)/finish.sha256: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/stream_gds.py $(SETUP) $(FLOW_SDC) FORCE
+$(STAMPS)/finish.sha256: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/report.tcl flow/stream_gds.py $(SETUP) $(FLOW_SDC) FORCE
 	@$(STAMP)
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds &: $(STAMPS)/finish.sha256
 	$(call run_openroad,flow/finish.tcl,finish)

@@ -12,9 +12,8 @@ set ::clock_tree_built 1
 read_flow_constraints
 
 # Parasitics of the routed nets, extracted at the end of routing
-set spef $flow_dir/route.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $flow_dir/route_$corner.spef
 }
 
 set figures $reports_dir/eco_figures.txt
@@ -151,12 +150,7 @@ write_db $flow_dir/eco.odb
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $flow_dir/eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/eco.spef
-}
+extract_corners $flow_dir/eco
 write_corner_figures after $figures
 
 set handle [open $figures a]

@@ -52,13 +52,7 @@ exec klayout -zz \
 # Reports
 # ----------------------------------------------------------------------------
 
-# Extraction drops the router's patches, so it comes after every write
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $flow_dir/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/final.spef
-}
+extract_corners $flow_dir/final
 set figures $reports_dir/final_figures.txt
 file delete $figures
 write_corner_figures final $figures

@@ -28,3 +28,20 @@ proc count_route_markers {path} {
     close $handle
     return $count
 }
+
+# Sign-off extracts the slow corner with 11% more resistance and
+# capacitance than nominal and the fast corner with 11% less. The kit's
+# rules hold the nominal corner only, so its extraction is scaled alike
+# and each corner reads its own file. Extraction drops the router's
+# patches, so the database is written before this.
+proc extract_corners {prefix} {
+    define_process_corner -ext_model_index 0 typical
+    extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+    adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+    write_spef ${prefix}_slow.spef
+    adjust_rc -res_factor 0.8018 -cc_factor 0.8018 -gndc_factor 0.8018
+    write_spef ${prefix}_fast.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}

@@ -34,31 +34,39 @@ write_corner_figures global_route $figures
 # Repair at global route
 # ----------------------------------------------------------------------------
 
-# Setup repair at global route is slow, so a small miss is left to the ECO
-# round on extracted parasitics. Hold is repaired on any miss.
-set setup_floor -0.3
+# Nets that run around a macro are seen at their length only from here on,
+# so slew, load and setup are repaired again before detailed routing. The
+# margins leave room for the routed wires, which came out longer than their
+# global routes on the nets around the replica macros.
+set slew_margin 20
+set cap_margin  25
 set setup_worst [sta::worst_slack -max]
 set hold_worst  [sta::worst_slack -min]
 puts [format "Global route: setup %.3f ns, hold %.3f ns" $setup_worst $hold_worst]
 
-if {$setup_worst < $setup_floor || $hold_worst < 0.0} {
-    repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+for {set round 0} {$round < 2 && [sta::worst_slack -max] < 0.0} {incr round} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
-
     estimate_parasitics -global_routing
-    if {$setup_worst < $setup_floor} {
-        repair_timing -setup -setup_margin 0.0 -repair_tns 100
-    }
+    puts [format "Global route repair %d: setup %.3f ns" $round [sta::worst_slack -max]]
+}
+
+if {[sta::worst_slack -min] < 0.0} {
     repair_timing -hold -hold_margin 0.03
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
-
     estimate_parasitics -global_routing
-    write_corner_figures repaired $figures
 }
+write_corner_figures repaired $figures
 
 # ----------------------------------------------------------------------------
 # Antennas before detailed routing
@@ -111,12 +119,7 @@ write_db $flow_dir/route.odb
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $flow_dir/route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/route.spef
-}
+extract_corners $flow_dir/route
 write_corner_figures route $figures
 
 set handle [open $figures a]

@@ -43,13 +43,15 @@ if {![info exists ::env(VIEW_CORNER)]} {
 
     write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
 
-    # The kit's extraction rules hold one RC corner, so both timing corners
-    # get the same parasitics under their own names.
+    # The kit's extraction rules hold the nominal corner only, so the slow
+    # view gets 11% more resistance and capacitance and the fast view 11%
+    # less, as sign-off extracts them.
     define_process_corner -ext_model_index 0 typical
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    foreach corner [dict keys $corner_libs] {
-        write_spef $views_dir/[format $spef_name $corner]
-    }
+    adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+    write_spef $views_dir/[format $spef_name slow]
+    adjust_rc -res_factor 0.8018 -cc_factor 0.8018 -gndc_factor 0.8018
+    write_spef $views_dir/[format $spef_name fast]
     exit 0
 }
 
