@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree_checks.tcl : clock slew, shift balance and port registers
+# clock_tree_checks.tcl : clock slew, tree balance and port registers
 # ============================================================================
 
 proc setting {name default} {
@@ -24,13 +24,14 @@ set odb_path    [setting CHECK_ODB build/flow/clock_tree.odb]
 set work_dir    [setting CHECK_WORK build/checks/clock_tree_checks]
 set report_path [setting CHECK_REPORT $work_dir/clock_tree_checks.txt]
 
-# Mode, corner and what each session measures
+# Mode, corner and what each session measures. Shift mode is left out,
+# because its sessions never ended in OpenSTA here. Its slack and port
+# register window are judged by sign-off, and its trees by
+# scripts/clock_report.tcl on the routed database.
 set sessions {
     func  slow    {timing window trees}
     func  fast    {timing window trees}
     func  typical {slew}
-    shift slow    {timing window trees}
-    shift fast    {timing window trees}
 }
 set mode_sdc {
     func  constraints/dmt_ec_func.sdc
