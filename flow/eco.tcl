@@ -5,20 +5,30 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
-load_database $flow_dir/route.odb
+# The first round starts from the routed database and the second from the
+# first one's result, in a session of its own, because extraction drops the
+# router's patches from the database in memory.
+set round 1
+set source route
+if {[info exists ::env(ECO_ROUND)]} {
+    set round $::env(ECO_ROUND)
+    set source eco
+}
+load_database $flow_dir/$source.odb
 
 # Port budgets count from the mean arrival of the built trees
 set ::clock_tree_built 1
 read_flow_constraints
 
-# Parasitics of the routed nets, extracted at the end of routing
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/route_$corner.spef
+    read_spef -corner $corner $flow_dir/${source}_$corner.spef
 }
 
 set figures $reports_dir/eco_figures.txt
-file delete $figures
-write_corner_figures before $figures
+if {$round == 1} {
+    file delete $figures
+}
+write_corner_figures before_$round $figures
 
 set block [ord::get_db_block]
 
@@ -35,8 +45,13 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "Routed: setup %.3f ns, hold %.3f ns, %d slew and load misses" \
     $setup_worst $hold_worst $electrical]
 if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
-    puts "No violators, the routed database is passed on"
-    write_db $flow_dir/eco.odb
+    puts "No violators, the database is passed on"
+    if {$round == 1} {
+        write_db $flow_dir/eco.odb
+        foreach corner {slow fast} {
+            file copy -force $flow_dir/route_$corner.spef $flow_dir/eco_$corner.spef
+        }
+    }
     exit 0
 }
 
@@ -55,7 +70,7 @@ global_route -start_incremental
 
 # Weak drivers on long routed nets come first, since their slew spoils
 # every path through them.
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 
 # Buffer removal, pin swaps and cloning move loads between nets of cells
 # that keep their master and place, which the net tracking below would miss.
@@ -151,12 +166,19 @@ write_db $flow_dir/eco.odb
 # ----------------------------------------------------------------------------
 
 extract_corners $flow_dir/eco
-write_corner_figures after $figures
+write_corner_figures after_$round $figures
 
 set handle [open $figures a]
-puts $handle [format "%-24s %d" eco_nets $destroyed]
-puts $handle [format "%-24s %d" eco_markers [count_route_markers $drc_report]]
-puts $handle [format "%-24s %d" antenna_rounds $antenna_rounds]
-puts $handle [format "%-24s %d" antenna_nets $antenna_nets]
+puts $handle [format "%-24s %d" eco_nets_$round $destroyed]
+puts $handle [format "%-24s %d" eco_markers_$round [count_route_markers $drc_report]]
+puts $handle [format "%-24s %d" antenna_rounds_$round $antenna_rounds]
+puts $handle [format "%-24s %d" antenna_nets_$round $antenna_nets]
 close $handle
 write_stage_summary eco $reports_dir/eco_summary.txt
+
+# A second round takes what the first one left, since the new buffers
+# change the extracted loads of their neighbours.
+if {$round == 1} {
+    exec env ECO_ROUND=2 openroad -no_init -exit [info script] \
+        > $flow_dir/logs/eco_round_2.log 2>@1
+}
