@@ -663,7 +663,7 @@ lms_open_index0[9:0],
 lms_open_index1[9:0]
 pass_start, pass_done, pass_buffer,    fft        reader,     clk_core
 pass_tag[1:0]                                     counters
-datapath_reset                         clock_     regs        clk_core
+datapath_reset                         clock      regs        clk_core
                                        reset
 rx_sym_q                               subtract   reader      clk_qtr
 played_data[15:0], played_load,        reader     interp      clk_core

@@ -59,18 +59,18 @@ floorplan and scan check passes with chains of 823 and 824 (clk_core), 432
 Group means before and after balancing are shown below, at the slow
 corner with placement parasitics in the flow session.
 
-=======================================  ==========  ==========  ==========
-Group                                    Mean before Mean after  Spread
-=======================================  ==========  ==========  ==========
-clk_core, ungated and SRAMs              2.200       2.471       0.455
-clk_half, ungated                        2.114       2.509       0.205
-clk_qtr                                  2.141       2.578       0.190
-u_fft gated                              2.401       2.420       0.441
-u_fir gated                              2.105       2.421       0.154
-u_lms gated                              2.382       2.403       0.292
-u_regs gated (clk_half)                  2.067       2.464       0.178
-u_tone_intake gated                      2.435       2.412       0.200
-=======================================  ==========  ==========  ==========
+=======================================  ===========  ==========  ==========
+Group                                    Mean before  Mean after  Spread
+=======================================  ===========  ==========  ==========
+clk_core, ungated and SRAMs              2.200        2.471       0.455
+clk_half, ungated                        2.114        2.509       0.205
+clk_qtr                                  2.141        2.578       0.190
+u_fft gated                              2.401        2.420       0.441
+u_fir gated                              2.105        2.421       0.154
+u_lms gated                              2.382        2.403       0.292
+u_regs gated (clk_half)                  2.067        2.464       0.178
+u_tone_intake gated                      2.435        2.412       0.200
+=======================================  ===========  ==========  ==========
 
 All sinks lie between 2.226 and 2.697 ns, so the largest insertion delay
 is 2.70 ns and the spread over all three domains is 0.47 ns. The trial
