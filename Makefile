@@ -216,10 +216,12 @@ ci: model-test vectors-check check-scripts xcheck bench ci-flow early
 
 .PHONY: signoff clean
 
-# Every check runs, and the target fails when any of them fails
+# Every check runs, and the target fails when any of them fails. A run
+# that renews runs/signoff.csv passes SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
 signoff: views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	scripts/xcheck.sh $(FLOW_DIR)/final.v || status=1; \
 	scripts/scan_shift.sh $(FLOW_DIR)/final.v || status=1; \
 	CLOCK_ODB=$(FLOW_DIR)/final.odb \

@@ -1,5 +1,5 @@
 # ============================================================================
-# report.tcl : slack figures per corner for the late stages
+# report.tcl : shared steps and figures of the late stages
 # ============================================================================
 
 # One line per corner and check, appended to the stage's figures. Each
@@ -44,4 +44,28 @@ proc extract_corners {prefix} {
     foreach corner {slow fast} {
         read_spef -corner $corner ${prefix}_$corner.spef
     }
+}
+
+# Setup repair strings sg13g2_buf_1 rebuffer cells in series on side
+# branches, 35 deep at global route, and then misses on those branches.
+# Every rebuffer that drives or is driven by another one is listed.
+proc rebuffer_chains {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && [string match rebuffer* [[$load getInst] getName]]} {
+                    dict set names [$inst getName] 1
+                    dict set names [[$load getInst] getName] 1
+                }
+            }
+        }
+    }
+    dict keys $names
 }

@@ -44,15 +44,25 @@ set setup_worst [sta::worst_slack -max]
 set hold_worst  [sta::worst_slack -min]
 puts [format "Global route: setup %.3f ns, hold %.3f ns" $setup_worst $hold_worst]
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Each repair runs inside an incremental global route, which reroutes the
+# nets that it changed once the new cells are legal.
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 
+# remove_buffers with an empty list would strip every buffer, the clock
+# trees too, so the chains are removed only by name.
 for {set round 0} {$round < 2 && [sta::worst_slack -max] < 0.0} {incr round} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
     global_route -start_incremental
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    set chained [rebuffer_chains]
+    puts [format "rebuffer cells in series: %d" [llength $chained]]
+    if {[llength $chained] > 0} {
+        remove_buffers {*}$chained
+        repair_timing -setup -setup_margin 0.05 -skip_buffering -repair_tns 100
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
     estimate_parasitics -global_routing
@@ -60,8 +70,8 @@ for {set round 0} {$round < 2 && [sta::worst_slack -max] < 0.0} {incr round} {
 }
 
 if {[sta::worst_slack -min] < 0.0} {
-    repair_timing -hold -hold_margin 0.03
     global_route -start_incremental
+    repair_timing -hold -hold_margin 0.03
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
     estimate_parasitics -global_routing
