@@ -75,6 +75,12 @@ repair_design -slew_margin 10 -cap_margin 10
 # Buffer removal, pin swaps and cloning move loads between nets of cells
 # that keep their master and place, which the net tracking below would miss.
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+
+# Rebuffering in a second round stopped on the first round's global routes
+# (RSZ-0074), so that round only resizes.
+if {$round > 1} {
+    lappend repair_options -skip_buffering
+}
 if {$setup_worst < 0.0} {
     repair_timing -setup -repair_tns 100 {*}$repair_options
 }
@@ -178,7 +184,14 @@ write_stage_summary eco $reports_dir/eco_summary.txt
 
 # A second round takes what the first one left, since the new buffers
 # change the extracted loads of their neighbours.
+# The second round writes its database only at its end, so if it stops,
+# the first round's result stands and the figures say so.
 if {$round == 1} {
-    exec env ECO_ROUND=2 openroad -no_init -exit [info script] \
-        > $flow_dir/logs/eco_round_2.log 2>@1
+    if {[catch {exec env ECO_ROUND=2 openroad -no_init -exit [info script] \
+            > $flow_dir/logs/eco_round_2.log 2>@1}]} {
+        set handle [open $figures a]
+        puts $handle "round 2 stopped, see logs/eco_round_2.log; round 1 stands"
+        close $handle
+        puts "ECO round 2 stopped, see $flow_dir/logs/eco_round_2.log"
+    }
 }
