@@ -67,7 +67,10 @@ proc measure_corner {corner result_path} {
     }
 
     # Parasitics come after the constraints, because a load set after
-    # read_spef is timed wrongly until the SPEF is read again.
+    # read_spef is timed wrongly until the SPEF is read again. The port
+    # budgets count from the mean arrival of the built trees, as in
+    # sign-off, only with clock_tree_built set.
+    set ::clock_tree_built 1
     read_sdc $sdc_path
 
     switch -- $parasitics {
