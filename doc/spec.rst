@@ -6,9 +6,12 @@
 dmt_ec: DMT Echo Replica Canceller
 =============================================
 
-The RTL is frozen at the commit that sliced the FIR products (the last
-change to ``rtl/``). A later RTL change needs a reason from a report, a
-review finding or a failing test, and is recorded in ``runs/``.
+The RTL is frozen at the commit that sliced the FIR products. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+and is recorded in ``runs/``. Two such changes followed, both recorded in
+``runs/r04-rebuild.rst``: the reader reads each replica word a cycle
+earlier (section 8), and the engine keeps tone_phase as a register of its
+own.
 
 1. Design
 =========

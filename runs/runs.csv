@@ -23,3 +23,9 @@ c03-port-buffer,clock_tree,61587,7554,53.4,-0.003,-0.003,0.074,,,3.576
 r03-final,global_route,61587,7554,53.4,-0.815,-98.8,-0.356,0,,3.576
 r03-final,route,61587,7554,53.4,-1.998,-18.8,-0.306,0,0,3.576
 r03-final,eco,62385,8053,53.7,-0.431,-0.49,-0.063,0,0,3.576
+r04-rebuild,place,58688,6330,51.1,-0.188,-1.39,-0.704,,,3.566
+r04-rebuild,clock_tree,61856,8060,53.7,-0.030,-0.059,0.067,,,3.566
+r04-rebuild,global_route,,,,-0.820,-112.4,-0.369,0,,3.566
+r04-rebuild,route,62399,8415,54.0,-1.499,-13.3,-0.156,0,0,3.566
+r04-rebuild,eco,62449,8425,54.0,-0.295,-0.516,-0.156,0,0,3.566
+r04-rebuild,signoff,62449,,54.0,-0.303,,0.007,,0,3.566
