@@ -10,44 +10,61 @@ together with a 16-tap correction FIR on the transmit tap, from the receive
 samples. It runs at 141.312 MHz (clk_core) with the on-block clocks clk_half
 and clk_qtr, holds ten 256x64 single-port SRAMs and has AXI4-Lite registers.
 
-**The block is not signed off.** The last full sign-off run ends in SIGNOFF
-FAIL; its open items stand in `signoff/pending` and in the table below.
+**The block is not signed off.** The last full sign-off run ends with
+setup slack and the slew and load limits open (items listed in
+`signoff/pending`) and one clock pin slew miss; see the table below.
 
-![Layout of run r03-final](runs/layout.png)
+![Layout of run r04-rebuild](runs/layout.png)
 
 ## Targets and measured results
 
-The figures come from run r03-final (the routed and ECO-repaired database
-built from commit `9acd7ba`) and the sign-off run on it, unless the row
+The figures come from run r04-rebuild, a clean rebuild of commit `aeed459`
+(`make finish`, then `make signoff SIGNOFF_FLAGS=--record`), unless the row
 names another run. Times are at the slow corner (1.08 V, 125 C) with 5% OCV
-unless marked.
+unless marked. The own clock report was rerun on the same database after
+its fix in the commit that adds this table.
 
 The targets of the specification are compared below with the measured
 results.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | -0.617 ns on 31 of 14,185 endpoints | r03-final, sign-off | missed |
-| Hold, slow and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | +0.016 ns worst, every corner and mode | r03-final, sign-off | met |
-| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | clk_core 1.87 to 3.31 ns, clk_half 2.11 to 2.48 ns, clk_qtr 1.97 to 2.11 ns (slow, own script) | r03-final, `clock_report.tcl` | missed (clk_core) |
-| Skew within each domain and per crossing | 0.6 ns | clk_core 1.44 ns, clk_half 0.37 ns, clk_qtr 0.14 ns; clk_half to clk_core 1.00 ns (slow, own script) | r03-final, `clock_report.tcl` | missed |
-| Static IR drop per rail | 2.5% | VSS 4.36%, VDD 2.63% | r03-final, sign-off | missed |
-| Crossing report: one synchronous group, no waiver | no unlisted crossing | 6 of 6 items pass; only rst_n is listed | r03-final, sign-off | met |
-| Replica every 35,328 core cycles (REPLICA_CYCLES) | 35,328 | 35,328 | bench workload, 9acd7ba | met |
-| Last tone to replica complete (REPLICA_LATENCY) | 12,000 | 7,835 | bench workload, 9acd7ba | met |
-| Receive sample to cleaned sample | 4 clk_qtr cycles | 3 | bench latency, 9acd7ba | met |
-| Utilization, aspect ratio | 52%, 1.4 | 53.7% at finish (51% at placement), 1.399 | r03-final | met |
-| Cells (estimate about 34,000) | estimate | 47,446 mapped without buffers, 62,385 placed | r03-final | over estimate |
-| Slew, capacitance, fanout | Liberty and SDC limits | 46 slew and 43 load misses at slow | r03-final, sign-off | missed |
-| DRC, LVS | no marker | DRC (main and extra rules) pass; LVS pass | r03-final, sign-off | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 98.8% branches; 28 of 30, 18 of 20 | 9acd7ba, sign-off | met |
-| Gate-level simulation, equivalence | every run; netlist = synthesis | 24 of 24; equiv pass; rtl comparison fails in the engine | r03-final, sign-off | rtl open |
+| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | -0.303 ns on 6 of 14,177 endpoints (repl1_rdata[53], five engine registers) | r04-rebuild, sign-off | missed |
+| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | +0.007 ns worst (fast corner) | r04-rebuild, sign-off | met |
+| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | clk_core 1.92 to 2.50 ns, clk_half 2.02 to 2.46 ns, clk_qtr 2.07 to 2.30 ns (slow, own script) | r04-rebuild, `clock_report.tcl` | met |
+| Skew within each domain and per crossing | 0.6 ns | clk_core 0.58 ns, clk_half 0.44 ns, clk_qtr 0.23 ns; crossings 0.20 to 0.42 ns (slow, own script) | r04-rebuild, `clock_report.tcl` | met |
+| Clock pin slew at the typical corner | 150 ps | 164.6 ps on 3 of 6,520 pins (hist0_wdata registers) | r04-rebuild, sign-off | missed |
+| Port registers near the mean clock arrival, func and shift | sign-off clocks rule | met in both modes (port skew 0.40 ns) | r04-rebuild, sign-off | met |
+| Static IR drop per rail | 2.5% | 0.20% (VDD, 2.44 mV) | r04-rebuild, sign-off | met |
+| Crossing report: one synchronous group, no waiver | no unlisted crossing | 6 of 6 items pass; only rst_n is listed | r04-rebuild, sign-off | met |
+| Replica every 35,328 core cycles (REPLICA_CYCLES) | 35,328 | 35,328 | bench workload, `aeed459` | met |
+| Last tone to replica complete (REPLICA_LATENCY) | 12,000 | 7,835 | bench workload, `aeed459` | met |
+| Receive sample to cleaned sample | 4 clk_qtr cycles | 3 | bench latency, `aeed459` | met |
+| Utilization, aspect ratio | 52%, 1.4 | 54.0% at finish (51.1% at placement), outline 1.394 | r04-rebuild | met |
+| Cells (estimate about 34,000) | estimate | 47,194 mapped without buffers, 62,449 placed | r04-rebuild | over estimate |
+| Slew, capacitance, fanout | Liberty and SDC limits | 23 slew and 21 load misses at slow; A_DIN slew of u_repl0 and u_repl1 and one A_DOUT load at typical and fast | r04-rebuild, sign-off | missed |
+| DRC, LVS, antenna, routing | no marker | all pass | r04-rebuild, sign-off | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 98.8% branches; 28 of 30, 18 of 20 | r04-rebuild, sign-off | met |
+| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl pass (72 of 25,116 points on random runs) | r04-rebuild, sign-off | met |
+| Power on the workload | recorded | 61.0 mW | r04-rebuild, sign-off | recorded |
 
-The sign-off verdict of r03-final is SIGNOFF FAIL (the misses above are
-listed in `signoff/pending`, so a rerun reports them as open items). The
-steps of `make signoff` (views, sign-off, own scripts) were run one by one
-on the incremental build of r03-final; a rebuild from a clean checkout was
-not run in this session.
+The sign-off run printed SIGNOFF FAIL: besides the open setup and
+electrical items, the rtl and ir checks and a shift port skew item failed
+only because their rows in `signoff/pending` no longer matched a miss.
+Those rows were removed after the run, and the recheck of those checks is
+in `runs/r04-rebuild.rst`. `make signoff` rebuilt every stage from an
+empty build folder in this run.
+
+## RTL freeze
+
+The RTL is frozen. A later change needs a reason from a report, a review
+finding or a failing test. Two changes were made after the freeze
+(`runs/r04-rebuild.rst`). The replica reader reads each word a cycle
+earlier, so that its hand-off to played_data, which missed setup in r03,
+is a two-cycle path checked by an assertion in the reader. The engine
+keeps tone_phase as a register of its own, which holds the engine's
+timing now that synthesis keeps the RTL state encoding for the RTL
+comparison.
 
 ## Verification
 
@@ -97,20 +114,24 @@ build folder. Runs are pinned to 8 threads.
 
 ## Known weaknesses
 
-* The design misses setup by 0.62 ns, slew and load limits on long nets
-  around the east macro column, the IR-drop limit and the insertion and skew
-  targets of the clk_core tree (see `signoff/pending` and `runs/r03-final.rst`).
-* The sign-off RTL comparison fails inside the replica engine and at the
-  replica store inputs. Gate-level simulation of the same netlists passes
-  every bench run, but the cause of the mismatch was not isolated.
-* `scripts/clock_report.tcl` reports hold misses that sign-off does not
-  find. One of the two analyses is set up differently, and the difference
-  was not resolved, so the insertion and skew figures of the own script are
-  not confirmed by a second tool.
+* Setup misses by 0.30 ns on the read register repl1_rdata[53], which was
+  placed toward the reader rather than at its macro pin, and by up to
+  0.12 ns on five engine registers (`signoff/pending`,
+  `runs/r04-rebuild.rst`).
+* Slew and load limits are missed on the reader's store select nets, which
+  run around the replica macros, on the replica read-data registers, and
+  at A_DIN of u_repl0 and u_repl1, which one merged write-data register
+  drives. Three history write-data clock pins see 165 ps of slew at the
+  typical corner against 150 ps.
+* The global route repair loses setup between its own view and the
+  incremental route that follows, and the cause is not isolated.
+* The flow scales the nominal extraction by 1.11 and 0.89 in resistance
+  and capacitance, while sign-off scales capacitance only, by 1.12 and
+  0.88. The flow read -0.295 ns where sign-off read -0.303 ns.
 * Images of tones 897 to 1,023 from the first halfband stage fall on
   receive tones 1,025 to 1,151 (design review R15). This is open with the
   owner of the requirements.
-* The placed count (62,385) is well above the estimate of about 34,000. The
+* The placed count (62,449) is well above the estimate of about 34,000. The
   engine's complex multiplier, the FIR and the interpolator, whose constant
   multiplies are mapped at the clk_core delay target, are the largest parts.
   The locked limit file states 68,000 planned cells, which is twice the
@@ -123,3 +144,5 @@ build folder. Runs are pinned to 8 threads.
 * The Liberty views carry arcs only for the clk_core ports, since the model
   writer does not carry the divided clocks to the clk_half and clk_qtr
   ports.
+* The clock tree stage checks run in func mode only, because their shift
+  mode sessions never ended in OpenSTA; shift mode is judged by sign-off.
