@@ -10,9 +10,9 @@ together with a 16-tap correction FIR on the transmit tap, from the receive
 samples. It runs at 141.312 MHz (clk_core) with the on-block clocks clk_half
 and clk_qtr, holds ten 256x64 single-port SRAMs and has AXI4-Lite registers.
 
-**The block is not signed off.** The last full sign-off run ends with
-setup slack and the slew and load limits open (items listed in
-`signoff/pending`) and one clock pin slew miss; see the table below.
+**The block is not signed off.** In the last sign-off run, setup slack,
+the slew and load limits and the clock pin slew are missed. They stand as
+open items in `signoff/pending`, and the table below gives the figures.
 
 ![Layout of run r04-rebuild](runs/layout.png)
 
