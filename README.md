@@ -22,7 +22,7 @@ The figures come from run r04-rebuild, a clean rebuild of commit `aeed459`
 (`make finish`, then `make signoff SIGNOFF_FLAGS=--record`), unless the row
 names another run. Times are at the slow corner (1.08 V, 125 C) with 5% OCV
 unless marked. The own clock report was rerun on the same database after
-its fix in the commit that adds this table.
+its fix in commit `7236be6`.
 
 The targets of the specification are compared below with the measured
 results.
