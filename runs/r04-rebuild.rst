@@ -169,11 +169,23 @@ Every item that still fails is on the pending list, so a full run on this
 database would end in SIGNOFF OPEN rather than FAIL. That full run was not
 repeated.
 
-5. Not done
+5. Trial after the run
+======================
+
+A second ECO round that first moved every read register farther than
+40 um from its A_DOUT pin back to the pin, with the gates between them,
+was run from the same routed database. It moved 1,283 cells and rerouted
+3,257 nets with no marker, but setup went from −0.295 to −0.823 ns in the
+flow's view, with the worst paths now in the FIR products
+(u_fir.slice_product[77]) and the tone intake. The change was not kept,
+and the figures of this record are those of the run before it.
+
+6. Not done
 ===========
 
-- The read registers are not held at their macro pins, and the store
-  input registers are still merged. A synthesis trial with keep
+- The read registers are not held at their macro pins (an ECO move made
+  setup worse, section 5), and the store input registers are still
+  merged. A synthesis trial with keep
   attributes on the store input registers kept the two history address
   registers apart but still merged the four replica write-data registers,
   and was not carried further.
