@@ -123,6 +123,11 @@ build folder. Runs are pinned to 8 threads.
   at A_DIN of u_repl0 and u_repl1, which one merged write-data register
   drives. Three history write-data clock pins see 165 ps of slew at the
   typical corner against 150 ps.
+* The dividers, the root delay cell and the clock muxes sit about
+  1,050 um from the clk_core pin, near the middle of the core where the
+  placer put them, and the pin buffer drives that wire. The plan puts the
+  dividers next to the pin. The trees still meet the insertion and skew
+  targets, because all three roots share that wire.
 * The global route repair loses setup between its own view and the
   incremental route that follows, and the cause is not isolated.
 * The flow scales the nominal extraction by 1.11 and 0.89 in resistance
