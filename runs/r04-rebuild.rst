@@ -9,13 +9,15 @@ r04: Clean Rebuild and Sign-off
 1. Run
 ======
 
-The build folder started empty, and ``make finish`` then ``make signoff
-SIGNOFF_FLAGS=--record`` rebuilt every stage from the committed files and
-ran every sign-off check with the project's own scripts. The r03 database
-was first rebuilt unchanged from commit ``43e1475`` and gave the same
-figures as r03 (global route −0.815 ns, route −1.998 ns, ECO −0.431 ns), so
-the flow repeats at 8 threads. The changes below then went in, each for a
-miss of r03.
+The build folder started empty, and the r03 database was first rebuilt
+unchanged from commit ``43e1475``. It gave the same figures as r03 (global
+route −0.815 ns, route −1.998 ns, ECO −0.431 ns), so the flow repeats at 8
+threads. The changes below then went in, each for a miss of r03. Because
+the synthesis script changed, ``make finish`` reran every stage from
+synthesis, and the route and ECO stages ran again after their own fixes.
+The stage inputs of the result are those of commit ``aeed459``. ``make
+signoff SIGNOFF_FLAGS=--record`` then built the views and ran every
+sign-off check with the project's own scripts.
 
 =======================  ===============================================  ==================================
 Change                   Cause in r03                                     Commit

@@ -18,7 +18,7 @@ open items in `signoff/pending`, and the table below gives the figures.
 
 ## Targets and measured results
 
-The figures come from run r04-rebuild, a clean rebuild of commit `aeed459`
+The figures come from run r04-rebuild, a rebuild of commit `aeed459`
 (`make finish`, then `make signoff SIGNOFF_FLAGS=--record`), unless the row
 names another run. Times are at the slow corner (1.08 V, 125 C) with 5% OCV
 unless marked. The own clock report was rerun on the same database after
@@ -52,8 +52,8 @@ The sign-off run printed SIGNOFF FAIL: besides the open setup and
 electrical items, the rtl and ir checks and a shift port skew item failed
 only because their rows in `signoff/pending` no longer matched a miss.
 Those rows were removed after the run, and the recheck of those checks is
-in `runs/r04-rebuild.rst`. `make signoff` rebuilt every stage from an
-empty build folder in this run.
+in `runs/r04-rebuild.rst`. The build folder of r04 started empty, and
+every stage of the result ran from the committed files of `aeed459`.
 
 ## RTL freeze
 
