@@ -572,9 +572,12 @@ fixed at RTL freeze from the routed r04 design, whose cells covered
 core is 3.705 mm2 at 52%, and the die, with its 10 um margin, 3.79 mm2
 within 2% either way, 1.386 to 1.414 times wider than tall.
 
-The flow sizes the core from the netlist's cell area and the growth that
-the trees and repairs added in r04 (24%), so that the routed design lands
-at 52% within one point.
+The flow sets the core to a fixed 2,296.8 x 1,644.3 um (4,785 sites by
+435 rows, 3.777 mm2), which gives a die of 3.862 mm2 at an aspect of 1.390,
+inside the outline goal. The phase copies, the retimed engine paths and the
+flow's slew limit added cell area after the freeze, so the core sits near
+the top of the outline's range. At 52% it holds 1.032 mm2 of standard
+cells beside the macros, and 1.070 mm2 at 53%.
 
 10.2 Macro placement
 --------------------

@@ -53,6 +53,7 @@ set clock_buffer    sg13g2_buf_16
 set trunk_buffer    sg13g2_buf_8
 set trunk_spacing   450
 set padding_buffer  sg13g2_buf_2
+set sink_buffer     sg13g2_buf_8
 set cluster_size    8
 set cluster_spread  60
 set buffer_distance 300
@@ -278,6 +279,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_spread \
+    -sink_clustering_buffer $sink_buffer \
     -distance_between_buffers $buffer_distance \
     -apply_ndr none
 foreach cell $root_cells {
@@ -531,13 +533,14 @@ for {set pass 0} {$pass < 8} {incr pass} {
             set loads [group_loads $group]
             set driver [[$block findNet $group] getFirstOutput]
             set name [string map {. _} $group]_delay_${pass}_$step
-            # A small gated group has its registers on the gate's own net,
-            # and a padding buffer there gave 165 ps of clock pin slew
+            # Only a buffer that drives the previous padding buffer is
+            # small. The first one drives the group's root loads, and in r08
+            # a sg13g2_buf_2 there moved the clk_half tree by 0.75 ns for a
+            # 0.19 ns deficit. Its latest register, at 3.24 ns, then set the
+            # leaf floor and brought 3,018 leaf padding buffers.
             set buffer_cell $padding_buffer
-            foreach iterm $loads {
-                if {![is_tree_buffer [$iterm getInst]]} {
-                    set buffer_cell $trunk_buffer
-                }
+            if {[llength $loads] != 1 || ![string match *_delay_* [[[lindex $loads 0] getInst] getName]]} {
+                set buffer_cell $clock_buffer
             }
             insert_buffer -net $group -load_pins [lmap iterm $loads {pin_of $iterm}] \
                 -buffer_cell $buffer_cell \
@@ -560,7 +563,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
 # below the 0.6 ns limit with room for routing, which spread the r06
 # trees by up to 0.36 ns more than placement estimates showed.
 set leaf_window    0.40
-set leaf_pad_buffer sg13g2_buf_8
+set leaf_pad_buffer sg13g2_buf_4
 
 proc is_clock_sink {iterm} {
     set sink [$iterm getInst]

@@ -5,30 +5,46 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
-# The first round starts from the routed database and the second from the
-# first one's result, in a session of its own, because extraction drops the
-# router's patches from the database in memory.
-set round 1
-set source route
+# The setup round works on both corners. Hold is repaired afterwards in a
+# session with the fast corner alone, because with both corners loaded the
+# divided clocks take the slow corner's latency up to their divider at the
+# fast corner too. In r08 that hid a 0.065 ns hold miss from clk_half to
+# clk_core, and the hold buffers that the mixed view asked for cost the
+# round 0.17 ns of setup.
+set round setup
 if {[info exists ::env(ECO_ROUND)]} {
     set round $::env(ECO_ROUND)
-    set source eco
 }
+set figures $reports_dir/eco_figures.txt
+
+# ----------------------------------------------------------------------------
+# Setup figure at the slow corner alone, for the hold round's judgement
+# ----------------------------------------------------------------------------
+
+if {$round eq "setup_check"} {
+    load_database $flow_dir/eco.odb
+    set ::clock_tree_built 1
+    read_flow_constraints
+    read_spef $flow_dir/eco_slow.spef
+    puts [format "eco setup check: %.4f" [sta::worst_slack -max]]
+    exit 0
+}
+
+set source [expr {$round eq "hold" ? "eco" : "route"}]
 load_database $flow_dir/$source.odb
 
 # Port budgets count from the mean arrival of the built trees
 set ::clock_tree_built 1
 read_flow_constraints
 
-foreach corner {slow fast} {
+foreach corner $flow_corners {
     read_spef -corner $corner $flow_dir/${source}_$corner.spef
 }
 
-set figures $reports_dir/eco_figures.txt
-if {$round == 1} {
+if {$round eq "setup"} {
     file delete $figures
+    write_corner_figures before_setup $figures
 }
-write_corner_figures before_$round $figures
 
 set block [ord::get_db_block]
 
@@ -36,23 +52,61 @@ set block [ord::get_db_block]
 # Pass through
 # ----------------------------------------------------------------------------
 
-# A routed design that meets timing and the electrical limits is passed on
-# unchanged, because every change costs a detailed route of its own.
+# A round with nothing to repair passes the database on unchanged, because
+# every change costs a detailed route of its own. The setup round leaves
+# hold to the hold round, and the hold round judges hold alone.
 set setup_worst [sta::worst_slack -max]
 set hold_worst  [sta::worst_slack -min]
 # The fanout count is left out, because it crashes OpenSTA here
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "Routed: setup %.3f ns, hold %.3f ns, %d slew and load misses" \
-    $setup_worst $hold_worst $electrical]
-if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical == 0} {
-    puts "No violators, the database is passed on"
-    if {$round == 1} {
-        write_db $flow_dir/eco.odb
-        foreach corner {slow fast} {
-            file copy -force $flow_dir/route_$corner.spef $flow_dir/eco_$corner.spef
-        }
+puts [format "ECO %s round: setup %.3f ns, hold %.3f ns, %d slew and load misses" \
+    $round $setup_worst $hold_worst $electrical]
+
+proc slow_setup {log} {
+    exec env ECO_ROUND=setup_check FLOW_CORNER=slow openroad -no_init -exit [info script] \
+        > $::flow_dir/logs/$log.log 2>@1
+    set handle [open $::flow_dir/logs/$log.log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {eco setup check: (-?[0-9.]+)} $text -> slack]} {
+        error "no setup figure in $::flow_dir/logs/$log.log"
     }
+    return $slack
+}
+
+proc run_hold_round {} {
+    if {[catch {exec env ECO_ROUND=hold FLOW_CORNER=fast openroad -no_init -exit [info script] \
+            > $::flow_dir/logs/eco_hold.log 2>@1}]} {
+        error "ECO hold round stopped, see $::flow_dir/logs/eco_hold.log"
+    }
+}
+
+if {$round eq "setup" && $setup_worst >= 0.0 && $electrical == 0} {
+    puts "No setup or electrical violators, the routed database is passed on"
+    write_db $flow_dir/eco.odb
+    foreach corner {slow fast} {
+        file copy -force $flow_dir/route_$corner.spef $flow_dir/eco_$corner.spef
+    }
+    set handle [open $figures a]
+    puts $handle "setup round passed on: no setup or electrical violator"
+    close $handle
+    run_hold_round
     exit 0
+}
+if {$round eq "hold" && $hold_worst >= 0.0} {
+    set handle [open $figures a]
+    puts $handle [format "hold round passed on: fast hold %.3f ns" $hold_worst]
+    close $handle
+    exit 0
+}
+
+# The hold round can be undone back to the setup round's result
+if {$round eq "hold"} {
+    file copy -force $flow_dir/eco.odb $flow_dir/eco_setup.odb
+    foreach corner {slow fast} {
+        file copy -force $flow_dir/eco_$corner.spef $flow_dir/eco_setup_$corner.spef
+    }
+    set setup_before [slow_setup eco_setup_check_before]
 }
 
 # ----------------------------------------------------------------------------
@@ -68,23 +122,20 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Weak drivers on long routed nets come first, since their slew spoils
-# every path through them.
-repair_design -slew_margin 10 -cap_margin 10
-
 # Buffer removal, pin swaps and cloning move loads between nets of cells
 # that keep their master and place, which the net tracking below would miss.
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 
-# Rebuffering in a second round stopped on the first round's global routes
-# (RSZ-0074), so that round only resizes.
-if {$round > 1} {
-    lappend repair_options -skip_buffering
+if {$round eq "setup"} {
+    # Weak drivers on long routed nets come first, since their slew spoils
+    # every path through them.
+    repair_design -slew_margin 10 -cap_margin 10
+    if {$setup_worst < 0.0} {
+        repair_timing -setup -repair_tns 100 {*}$repair_options
+    }
+} else {
+    repair_timing -hold -hold_margin 0.05 {*}$repair_options
 }
-if {$setup_worst < 0.0} {
-    repair_timing -setup -repair_tns 100 {*}$repair_options
-}
-repair_timing -hold -hold_margin 0.05 {*}$repair_options
 
 # Only new and resized cells may move in legalization
 set locked {}
@@ -113,6 +164,7 @@ global_connect
 # Nets on new, resized or moved cells lose their wires and are routed
 # again, clock nets too, whose old wires would miss a resized flop's pin.
 set touched {}
+set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set changed 1
@@ -123,6 +175,7 @@ foreach inst [$block getInsts] {
     if {!$changed} {
         continue
     }
+    incr changed_cells
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -138,32 +191,32 @@ dict for {name net} $touched {
         incr destroyed
     }
 }
-puts "ECO: [dict size $touched] nets touched, $destroyed wires removed"
+puts "ECO $round round: $changed_cells cells new, resized or moved, [dict size $touched] nets touched, $destroyed wires removed"
 
-global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion_$round.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
 set diode_cell sg13g2_antennanp
-set drc_report $reports_dir/eco_drc.rpt
+set drc_report $reports_dir/eco_drc_$round.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
 # Rerouted long nets can break the antenna rule again. A net that still
 # breaks it after four rounds is left to the sign-off antenna check.
 set antenna_rounds 0
-set antenna_nets [check_antennas -report_file $reports_dir/eco_antenna.rpt]
+set antenna_nets [check_antennas -report_file $reports_dir/eco_antenna_$round.rpt]
 while {$antenna_nets > 0 && $antenna_rounds < 4} {
     incr antenna_rounds
     repair_antennas $diode_cell -ratio_margin 20
     check_placement
     global_connect
     detailed_route -output_drc $drc_report -verbose 1
-    set antenna_nets [check_antennas -report_file $reports_dir/eco_antenna.rpt]
+    set antenna_nets [check_antennas -report_file $reports_dir/eco_antenna_$round.rpt]
 }
 if {$antenna_nets > 0} {
-    puts "Antenna violations on $antenna_nets nets remain, see $reports_dir/eco_antenna.rpt"
+    puts "Antenna violations on $antenna_nets nets remain, see $reports_dir/eco_antenna_$round.rpt"
 }
 
 write_db $flow_dir/eco.odb
@@ -172,23 +225,49 @@ write_db $flow_dir/eco.odb
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-extract_corners $flow_dir/eco
-write_corner_figures after_$round $figures
+write_corner_spefs $flow_dir/eco
+foreach corner $flow_corners {
+    read_spef -corner $corner $flow_dir/eco_$corner.spef
+}
+set setup_after [sta::worst_slack -max]
+set hold_after  [sta::worst_slack -min]
 
 set handle [open $figures a]
+if {$round eq "setup"} {
+    write_corner_figures after_setup $figures
+} else {
+    puts $handle [format "%-14s %-6s %-6s wns %8.3f  tns %10.3f" after_hold fast hold \
+        $hold_after [sta::total_negative_slack -min]]
+}
+puts $handle [format "%-24s %d" eco_cells_$round $changed_cells]
 puts $handle [format "%-24s %d" eco_nets_$round $destroyed]
 puts $handle [format "%-24s %d" eco_markers_$round [count_route_markers $drc_report]]
 puts $handle [format "%-24s %d" antenna_rounds_$round $antenna_rounds]
 puts $handle [format "%-24s %d" antenna_nets_$round $antenna_nets]
 close $handle
 
-# A round that leaves setup or hold worse than it found them is undone,
-# and the database that it started from stands. In r07 the first round
-# took setup from -0.271 to -0.800 ns and hold from -0.140 to -0.458 ns.
-set setup_after [sta::worst_slack -max]
-set hold_after  [sta::worst_slack -min]
-if {$setup_after < $setup_worst || $hold_after < min($hold_worst, 0.0)} {
-    set kept [expr {$round == 1 ? "route" : "eco_round_1"}]
+# ----------------------------------------------------------------------------
+# Judgement
+# ----------------------------------------------------------------------------
+
+# A round that leaves its own figure worse is undone, and the database that
+# it started from stands. The hold round also must not cost setup at the
+# slow corner, which a session of its own reads. In r07 a round that
+# repaired both took setup from -0.271 to -0.800 ns.
+if {$round eq "setup"} {
+    set undo [expr {$setup_after < min($setup_worst, 0.0)}]
+    set kept route
+    set summary [format "setup %.3f to %.3f ns" $setup_worst $setup_after]
+} else {
+    set setup_after [slow_setup eco_setup_check_after]
+    set undo [expr {$hold_after < $hold_worst || $setup_after < min($setup_before, 0.0)}]
+    set kept eco_setup
+    set summary [format "fast hold %.3f to %.3f ns, slow setup %.3f to %.3f ns" \
+        $hold_worst $hold_after $setup_before $setup_after]
+}
+
+set handle [open $figures a]
+if {$undo} {
     file copy -force $flow_dir/$kept.odb $flow_dir/eco.odb
     foreach corner {slow fast} {
         file copy -force $flow_dir/${kept}_$corner.spef $flow_dir/eco_$corner.spef
@@ -197,28 +276,12 @@ if {$setup_after < $setup_worst || $hold_after < min($hold_worst, 0.0)} {
     foreach path [glob $flow_dir/eco.odb $flow_dir/eco_*.spef] {
         file mtime $path [clock seconds]
     }
-    set handle [open $figures a]
-    puts $handle [format "round %d undone: setup %.3f to %.3f ns, hold %.3f to %.3f ns; %s.odb stands" \
-        $round $setup_worst $setup_after $hold_worst $hold_after $kept]
-    close $handle
-    exit 0
+    puts $handle "$round round undone: $summary; $kept.odb stands"
+} else {
+    puts $handle "$round round kept: $summary"
 }
-write_stage_summary eco $reports_dir/eco_summary.txt
+close $handle
 
-# A second round takes what the first one left, since the new buffers
-# change the extracted loads of their neighbours.
-# The second round writes its database only at its end, so if it stops,
-# the first round's result stands and the figures say so.
-if {$round == 1} {
-    file copy -force $flow_dir/eco.odb $flow_dir/eco_round_1.odb
-    foreach corner {slow fast} {
-        file copy -force $flow_dir/eco_$corner.spef $flow_dir/eco_round_1_$corner.spef
-    }
-    if {[catch {exec env ECO_ROUND=2 openroad -no_init -exit [info script] \
-            > $flow_dir/logs/eco_round_2.log 2>@1}]} {
-        set handle [open $figures a]
-        puts $handle "round 2 stopped, see logs/eco_round_2.log; round 1 stands"
-        close $handle
-        puts "ECO round 2 stopped, see $flow_dir/logs/eco_round_2.log"
-    }
+if {$round eq "setup"} {
+    run_hold_round
 }

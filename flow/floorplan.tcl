@@ -103,9 +103,10 @@ foreach lib [[ord::get_db] getLibs] {
 set site_x [expr {double([$site getWidth]) / $dbu}]
 set row_y  [expr {double([$site getHeight]) / $dbu}]
 
-set core_area   [expr {($cell_area * (1.0 + $placement_growth) + $macro_area) / $core_utilization}]
-set core_width  [expr {$site_x * round(sqrt($core_area * $core_aspect) / $site_x)}]
-set core_height [expr {$row_y * round($core_area / ($core_width * $row_y))}]
+if {abs($core_width / $site_x - round($core_width / $site_x)) > 1e-6
+        || abs($core_height / $row_y - round($core_height / $row_y)) > 1e-6} {
+    error "core $core_width x $core_height um is not a whole number of sites and rows"
+}
 set margin_x    [expr {$site_x * ceil($core_margin / $site_x)}]
 set margin_y    [expr {$row_y * ceil($core_margin / $row_y)}]
 
@@ -122,7 +123,6 @@ set handle [open $reports_dir/floorplan_size.txt w]
 puts $handle [format "%-28s %12d"   "standard cells"          $cell_count]
 puts $handle [format "%-28s %12.1f" "cell area (um2)"         $cell_area]
 puts $handle [format "%-28s %12.1f" "macro area (um2)"        $macro_area]
-puts $handle [format "%-28s %12.2f" "placement growth"        $placement_growth]
 puts $handle [format "%-28s %12.1f" "core width (um)"         $core_width]
 puts $handle [format "%-28s %12.1f" "core height (um)"        $core_height]
 puts $handle [format "%-28s %12.3f" "utilization at netlist"  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -92,14 +92,15 @@ foreach corner $flow_corners {
 # ----------------------------------------------------------------------------
 
 set site_name        CoreSite
-set core_utilization 0.52
-set core_aspect      1.4
 set core_margin      10.0
 
-# Cell area that tie cells, port buffers, the trees and repair add after
-# the netlist, as measured at the routed r04 database (802,200 um2 of
-# netlist cells grew to 994,874 um2), so that the routed design lands at 52%
-set placement_growth 0.24
+# The outline is fixed. A core of 4,785 sites by 435 rows (2,296.8 x
+# 1,644.3 um, 3.777 mm2) gives a die of 3.862 mm2 at an aspect of 1.390,
+# inside the outline goal of 3.790 mm2 within 2%. At 52% it holds 1.032 mm2
+# of standard cells beside the macros. r08 sized its core from the netlist
+# with the growth factor of r04 and reached 3.869 mm2.
+set core_width       2296.80
+set core_height      1644.30
 
 # Keep-outs around the macros, in um
 set pinless_halo 20.0

@@ -582,27 +582,35 @@ module ec_fft
   logic               split_mode;
   logic signed [18:0] base_i;
   logic signed [18:0] base_q;
-  logic signed [18:0] other_i;
-  logic signed [18:0] other_q;
-  logic signed [18:0] minuend_q;
-  logic signed [18:0] subtrahend_q;
-  logic signed [18:0] sum1_i;
-  logic signed [18:0] sum1_q;
-  logic signed [18:0] sum2_i;
-  logic signed [18:0] sum2_q;
+  logic signed [18:0] wide_i;
+  logic signed [18:0] wide_q;
+  logic signed [18:0] butterfly1_i;
+  logic signed [18:0] butterfly1_q;
+  logic signed [18:0] butterfly2_i;
+  logic signed [18:0] butterfly2_q;
+  logic signed [18:0] split1_i;
+  logic signed [18:0] split1_q;
+  logic signed [18:0] split2_i;
+  logic signed [18:0] split2_q;
 
-  assign split_mode   = tone_phase;
-  assign base_i       = 19'($signed(companion_line[5][33:17]));
-  assign base_q       = 19'($signed(companion_line[5][16:0]));
-  assign other_i      = split_mode ? 19'(product_q) : 19'(product_i);
-  assign other_q      = split_mode ? 19'(product_i) : 19'(product_q);
-  assign minuend_q    = split_mode ? other_q : base_q;
-  assign subtrahend_q = split_mode ? base_q : other_q;
+  assign split_mode = tone_phase;
+  assign base_i     = 19'($signed(companion_line[5][33:17]));
+  assign base_q     = 19'($signed(companion_line[5][16:0]));
+  assign wide_i     = 19'(product_i);
+  assign wide_q     = 19'(product_q);
 
-  assign sum1_i = base_i + (other_i ^ {19{split_mode}}) + {17'd0, split_mode, !split_mode};
-  assign sum2_i = base_i + (other_i ^ {19{!split_mode}}) + {17'd0, !split_mode, split_mode};
-  assign sum1_q = base_q + other_q + 19'sd1;
-  assign sum2_q = minuend_q + ~subtrahend_q + 19'sd2;
+  // Both forms of every sum are built and the mode selects between the
+  // saturated results, which keeps split_mode and its fanout off the
+  // carry chains.
+  assign butterfly1_i = base_i + wide_i + 19'sd1;
+  assign butterfly1_q = base_q + wide_q + 19'sd1;
+  assign butterfly2_i = base_i - wide_i + 19'sd1;
+  assign butterfly2_q = base_q - wide_q + 19'sd1;
+
+  assign split1_i = base_i - wide_q + 19'sd1;
+  assign split1_q = base_q + wide_i + 19'sd1;
+  assign split2_i = base_i + wide_q + 19'sd1;
+  assign split2_q = wide_i - base_q + 19'sd1;
 
   // The butterfly has a register of its own, and the first butterfly of a
   // pair is held until the second one is ready.
@@ -612,8 +620,13 @@ module ec_fft
   logic [31:0] first_out2;
 
   always_ff @(posedge gated_clock) begin
-    out1 <= {half_saturate(sum1_i), half_saturate(sum1_q)};
-    out2 <= {half_saturate(sum2_i), half_saturate(sum2_q)};
+    if (split_mode) begin
+      out1 <= {half_saturate(split1_i), half_saturate(split1_q)};
+      out2 <= {half_saturate(split2_i), half_saturate(split2_q)};
+    end else begin
+      out1 <= {half_saturate(butterfly1_i), half_saturate(butterfly1_q)};
+      out2 <= {half_saturate(butterfly2_i), half_saturate(butterfly2_q)};
+    end
   end
 
   always_ff @(posedge gated_clock) begin
