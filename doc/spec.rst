@@ -8,10 +8,10 @@ dmt_ec: DMT Echo Replica Canceller
 
 The RTL is frozen at the commit that sliced the FIR products. A later RTL
 change needs a reason from a report, a review finding or a failing test,
-and is recorded in ``runs/``. Two such changes followed, both recorded in
-``runs/r04-rebuild.rst``: the reader reads each replica word a cycle
-earlier (section 8), and the engine keeps tone_phase as a register of its
-own.
+and is recorded in ``runs/``. The README lists every such change with its
+reason, among them the reader's early read (section 8), the phase copies
+(section 2.2) and the engine's parallel split-step sums. None of them
+changes the schedule or a figure of the testbench.
 
 1. Design
 =========

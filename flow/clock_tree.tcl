@@ -255,8 +255,10 @@ dict for {domain sinks} $pinned_sinks {
 }
 
 set gated_nets {}
+set gate_of [dict create]
 foreach gate $gates {
     lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+    dict set gate_of [lindex $gated_nets end] $gate
 }
 
 # ----------------------------------------------------------------------------
@@ -529,9 +531,17 @@ for {set pass 0} {$pass < 8} {incr pass} {
             continue
         }
         set steps [expr {max(1, int(($deficit - $step_delay) / $step_delay))}]
+        # A gated group is padded ahead of its gate, on the gate's trunk.
+        # In r09 a padding buffer behind the tone intake's gate, in band W3,
+        # was legalized 320 um away, and the group's far registers came out
+        # 1 ns late.
+        set pad_net $group
+        if {[dict exists $gate_of $group]} {
+            set pad_net [[[[dict get $gate_of $group] findITerm CLK] getNet] getName]
+        }
         for {set step 0} {$step < $steps} {incr step} {
-            set loads [group_loads $group]
-            set driver [[$block findNet $group] getFirstOutput]
+            set loads [group_loads $pad_net]
+            set driver [[$block findNet $pad_net] getFirstOutput]
             set name [string map {. _} $group]_delay_${pass}_$step
             # Only a buffer that drives the previous padding buffer is
             # small. The first one drives the group's root loads, and in r08
@@ -542,7 +552,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
             if {[llength $loads] != 1 || ![string match *_delay_* [[[lindex $loads 0] getInst] getName]]} {
                 set buffer_cell $clock_buffer
             }
-            insert_buffer -net $group -load_pins [lmap iterm $loads {pin_of $iterm}] \
+            insert_buffer -net $pad_net -load_pins [lmap iterm $loads {pin_of $iterm}] \
                 -buffer_cell $buffer_cell \
                 -buffer_name $name -net_name $name
             move_driver [[[lindex $loads 0] getNet] getName] $name [location_of $driver]

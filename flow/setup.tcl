@@ -138,7 +138,11 @@ set clock_layers  Metal3-Metal5
 # Routing
 # ----------------------------------------------------------------------------
 
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# In r09 global routing overflowed by 32 in band W1, where the control
+# pins of u_coef0 and u_coef1 face each other at the middle of the macros,
+# all of it horizontal on Metal3 and Metal5. With Metal3 at 0.40 instead of
+# 0.5 the same tree routed without overflow.
+set layer_adjustments {Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.15}
 
 # ----------------------------------------------------------------------------
 # Shared steps

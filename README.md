@@ -102,6 +102,13 @@ whole 256-entry decode or a 14x9 multiply with its carry chain in one
 cycle. The schedule is unchanged, and the bench gives the same figures
 (replica every 35,328 cycles, replica latency 7,835 cycles).
 
+One more change followed from the r08 paths, where all 38 failing
+endpoints ran from the split step's mode register through the operand
+muxes into four 19-bit carry chains (−0.223 ns). The engine now forms the
+butterfly and the split step's sums in parallel, and the mode selects
+between their saturated results. The function is unchanged, and the
+bench gives the same figures.
+
 ## Verification
 
 The testbench `tb/tb_dmt_ec.sv` was written from the specification and the
