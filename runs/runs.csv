@@ -45,3 +45,5 @@ r07-release,signoff,68206,,54.6,-0.439,,-0.366,,344,3.783
 r08-release,global_route,,,,-0.534,-21.811,-0.201,0,,3.783
 r08-release,route,68027,12162,54.5,-0.223,-4.877,-0.291,0,0,3.783
 r08-release,signoff,68027,,54.5,-0.223,,-0.065,,0,3.783
+r09-trial,clock_tree,65502,9288,52.1,-0.014,-0.037,0.088,,,3.777
+r09-trial,global_route,,,,,,,32,,3.777

@@ -216,5 +216,8 @@ build folder. Runs are pinned to 8 threads.
   (a flag of a 32-bit latency counter that needs 2^32 cycles), the
   counters' sampling phase, which changes no value that the
   specification fixes, and u_lms.c_valid_q stuck at 1 on product_low_q,
-  new with the retimed LMS product, which loads a register that is read
-  only when valid. No better test was written for the last one.
+  new with the retimed LMS product. The last one is equivalent to the
+  design: read_valid_q is c_valid_q one cycle later, so in every cycle in
+  which the accumulator reads product_low_q the register holds the
+  product loaded in the c_valid_q cycle, with or without the mutant, and
+  no test can tell the two apart.
