@@ -47,3 +47,9 @@ r08-release,route,68027,12162,54.5,-0.223,-4.877,-0.291,0,0,3.783
 r08-release,signoff,68027,,54.5,-0.223,,-0.065,,0,3.783
 r09-trial,clock_tree,65502,9288,52.1,-0.014,-0.037,0.088,,,3.777
 r09-trial,global_route,,,,,,,32,,3.777
+r10-release,place,61118,6890,49.7,-0.451,-2.802,-0.717,,,3.777
+r10-release,clock_tree,65371,9193,52.0,-0.066,-0.183,0.070,,,3.777
+r10-release,global_route,,,,-1.946,-68.484,-0.069,0,,3.777
+r10-release,route,65963,9520,52.4,-0.012,-0.012,-0.110,0,0,3.777
+r10-release,eco,66013,9530,52.4,-0.011,-0.011,0.043,0,0,3.777
+r10-release,signoff,66013,,52.4,-0.011,,-0.0005,,0,3.777

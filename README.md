@@ -10,32 +10,28 @@ together with a 16-tap correction FIR on the transmit tap, from the receive
 samples. It runs at 141.312 MHz (clk_core) with the on-block clocks clk_half
 and clk_qtr, holds ten 256x64 single-port SRAMs and has AXI4-Lite registers.
 
-**The block is not signed off.** Release 1.1 is run r08
-(`runs/r08-release.rst`). Its route stage, ECO, views and sign-off ran
-at commit `5d0547d`, on the synthesis, floorplan, placement and tree
-databases that run r07 had built at commit `730ee27` from a clean
-checkout with an empty build folder. `5d0547d` changes none of those
-stages' inputs, but release 1.1 is not built from one commit. `make
-signoff SIGNOFF_FLAGS=--record` printed `SIGNOFF FAIL dmt_ec (not signed off): 25 passed; failed: slack, clocks, goals; open: electrical`. Setup misses
-by 0.223 ns on 38 endpoints, hold misses by up to 0.065 ns at the fast
-corner, two SRAM data inputs miss the slew limit by 13 ps, and the die
-area misses the locked outline goal by 3,727 um2. These stand in
-`signoff/pending`, and the table below gives the figures. Run r07
-followed the release procedure from one commit (`make signoff
-SIGNOFF_FLAGS=--record` and then `signoff run --release` on one clean
-build) and printed `SIGNOFF FAIL`. Its clock nets had been routed with a
-wide rule that left 208 of them open (`runs/r07-release.rst`). Release
-1.0 is run r06 at commit `926d19a` (`runs/r06-release.rst`). `signoff`
-is the tool that signs the block off, and only SIGNOFF PASS counts as
-signed off.
+**The block is not signed off.** Release 1.1 is run r10 at commit
+`3bbdb32` (`runs/r10-release.rst`), built from a clean checkout with an
+empty build folder. `make signoff SIGNOFF_FLAGS=--record` printed
+`SIGNOFF FAIL dmt_ec (not signed off): 25 passed; failed: slack, clocks, goals; open: electrical`.
+Setup misses by 0.011 ns on one endpoint, hold by 0.0005 ns on one
+shift-mode input path, five SRAM data inputs miss the slew limit, the
+port skew of clk_core is 0.536 ns against 0.5 ns, and the own clock
+report misses skew in all three domains at slow. goals failed only on its
+stale pending row for the die area, which is now met. These stand in
+`signoff/pending`, and the table below gives the figures. RELEASE_LINE
+Release 1.1 was first named for run r08 (`runs/r08-release.rst`), which
+reused run r07's databases and is replaced by r10. Release 1.0 is run r06
+at commit `926d19a` (`runs/r06-release.rst`). `signoff` is the tool that
+signs the block off, and only SIGNOFF PASS counts as signed off.
 
-![Layout of run r08](runs/layout.png)
+![Layout of run r10](runs/layout.png)
 
-![Clock nets of run r08](runs/clock_tree.png)
+![Clock nets of run r10](runs/clock_tree.png)
 
 ## Targets and measured results
 
-The figures come from run r08 at commit `5d0547d` unless the run column
+The figures come from run r10 at commit `3bbdb32` unless the run column
 says otherwise. Times are at the slow corner (1.08 V, 125 C) with 5% OCV
 unless marked.
 
@@ -44,36 +40,36 @@ results.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | −0.223 ns on 38 of 15,013 endpoints (u_fft.split_mode through the split step's carry chain to u_fft.out1 and out2, and the u_cmul sum adder) | r08, sign-off | missed |
-| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | −0.065 ns at fast (26 endpoints, u_tone_intake.port_data_q to hist0_wdata, clk_half to clk_core); −0.028 ns in shift at fast; met at slow | r08, sign-off | missed |
-| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | clk_core 2.37 to 2.84 ns, clk_half 2.17 to 2.94 ns, clk_qtr 2.20 to 3.10 ns (slow, own script) | r08, `clock_report.tcl` | missed by 0.10 ns (clk_qtr) |
-| Skew within each domain and per crossing | 0.6 ns | clk_core 0.476 ns, clk_half 0.774 ns, clk_qtr 0.894 ns; crossings 0.29 to 0.61 ns (slow, own script); 0.30 to 0.36 ns at fast | r08, `clock_report.tcl` | clk_core 0.476 ns, clk_half 0.774 ns, clk_qtr 0.894 ns; crossings 0.29 to 0.61 ns (slow, own script); 0.30 to 0.36 ns at fast_STATUS |
-| Clock pin slew at the typical corner | 150 ps | met (sign-off clocks check; 88 ps at the tree stage) | r08, sign-off | met |
-| Port registers near the mean clock arrival, func and shift | sign-off clocks rule | met in both modes | r08, sign-off | met |
-| Static IR drop per rail | 2.5% | 0.20% (2.41 mV) | r08, sign-off | met |
-| Die area and outline aspect (locked goals) | 3,715,000 to 3,865,000 um2; 1.386 to 1.414 | 3,868,727 um2; 1.392 | r08, sign-off | area missed |
-| Utilization of the routed design | 52% within one point | 54.5% (49.6% at placement) | r08, `check_floorplan.py --routed` | missed |
+| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | −0.011 ns on 1 of 15,013 endpoints (u_lms.d_q_q[1] to lms_wr_data[9], the LMS update's carry chain) | r10, sign-off | missed |
+| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | −0.0005 ns in shift at fast (s_axi_wdata[30] to host_wdata[30]); met in func at every corner | r10, sign-off | missed |
+| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | at most 2.81 ns at slow and 1.20 ns at fast (own script) | r10, `clock_report.tcl` | met |
+| Skew within each domain and per crossing | 0.6 ns | slow: clk_core 0.754, clk_half 0.740, clk_qtr 0.659 ns, crossings 0.15 to 0.67 ns; fast: 0.20 to 0.30 ns (own script) | r10, `clock_report.tcl` | missed at slow |
+| Clock pin slew at the typical corner | 150 ps | met (sign-off clocks check; 104.8 ps at the tree stage) | r10, sign-off | met |
+| Port registers near the mean clock arrival, func and shift | sign-off clocks rule, 0.5 ns | clk_core 0.536 ns (u_clock_reset.align_q); the other clocks and shift met | r10, sign-off | missed |
+| Static IR drop per rail | 2.5% | pass | r10, sign-off | met |
+| Die area and outline aspect (locked goals) | 3,715,000 to 3,865,000 um2; 1.386 to 1.414 | 3,862,326 um2; 1.390 | r10, sign-off and `floorplan_figures.tcl` | met |
+| Utilization of the routed design | 52% within one point | 52.4% (49.7% at placement) | r10, `check_floorplan.py --routed` | met |
 | Replica every 35,328 core cycles (REPLICA_CYCLES) | 35,328 | 35,328 | bench workload | met |
 | Last tone to replica complete (REPLICA_LATENCY) | 12,000 | 7,835 | bench workload | met |
 | Receive sample to cleaned sample | 4 clk_qtr cycles | 3 | bench latency | met |
-| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,121 mapped without buffers and ties, 68,027 placed | r08, sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 2 slew misses at slow, u_coef0.u_ram/A_DIN[28] 0.608 ns and A_DIN[60] 0.601 ns against 0.595 ns; no load miss | r08, sign-off | missed |
-| DRC, LVS, antenna, routing, parasitics | no marker | all pass (DRC, LVS, antenna, routing, parasitics) | r08, sign-off | all pass (DRC, LVS, antenna, routing, parasitics)_STATUS |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants pass with three survivors (see Known weaknesses) | r08, sign-off | met |
-| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl pass | r08, sign-off | met |
-| Power on the workload | recorded | 91.3 mW | r08, sign-off | recorded |
-| Hand-off views against flat timing | 20 ps per interface | not run on r08 (views built; the check was stopped, see Known weaknesses); r06: 3 ps | r06, `make views-check` | not run |
-| CI on a clean checkout, empty HOME | about 20 minutes | 822 s (`.ci/run` at `730ee27`, beside run r07) | CI measurement | met |
+| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,646 mapped without buffers and ties, 66,013 placed | r10, sign-off | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 5 SRAM inputs over 0.595 ns at slow, worst u_coef1.u_ram/A_DIN[20] 0.841 ns; that pin also at typical and fast; no load miss | r10, sign-off | missed |
+| DRC, LVS, antenna, routing, parasitics | no marker | all pass | r10, sign-off | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants pass with three survivors (see Known weaknesses) | r10, sign-off | met |
+| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl pass | r10, sign-off | met |
+| Power on the workload | recorded | 61.1 mW (r08: 91.3 mW) | r10, sign-off | recorded |
+| Hand-off views against flat timing | 20 ps per interface | VIEWS_MEASURED | r10, `make views-check` | VIEWS_STATUS |
+| CI on a clean checkout, empty HOME | about 20 minutes | 862 s (`.ci/run` at `5dc30a9`) | CI measurement | met |
 
-Of the project's own scripts in r08, the four-state check and the scan shift of all 8 chains passed, and the clock report (skew and insertion above), the floorplan figures (die area) and check_floorplan (utilization 54.5%) failed. `signoff run --release` on the same build printed `SIGNOFF FAIL dmt_ec (not signed off): 26 passed; failed: slack, clocks, electrical, goals`, with its record check at 21 of 21. The sign-off clocks check fails only on the pending clock pin slew row, which nothing fails any more.
+Of the project's own scripts in r10, the four-state check, the scan shift
+of all 8 chains, the floorplan figures and check_floorplan passed, and the
+clock report failed on skew at slow.
 
-What is closed in release 1.1: each unit reads its own copy of the
-phase counter, the twiddle ROM and the LMS product are retimed, the
-flow's wire model is fitted to the sign-off extraction, the flow's fast
-corner extracts as sign-off does, far-leaf clock trunks end at their
-sinks (clock pin slew met), and the ECO undoes a round that leaves
-timing worse. What is open: setup, hold, two slew misses, the die area
-and utilization (`signoff/pending`), and the items under Known
+What is closed in release 1.1: the outline and utilization goals, the
+split step's setup paths, clock insertion within 3.0 ns, the fast-corner
+hold misses in functional mode, and the clock power (61.1 mW on the
+workload, against 91.3 mW in r08, from 609 leaf padding buffers instead of
+3,018). What is open: the items of `signoff/pending` and the Known
 weaknesses.
 
 ## RTL freeze
@@ -172,47 +168,45 @@ build folder. Runs are pinned to 8 threads.
 
 ## Known weaknesses
 
-* Setup misses by 0.223 ns on 38 endpoints (r08). The worst paths run
-  from u_fft.split_mode through the split step's 24-stage ripple carry
-  to u_fft.out1 and out2, with about 0.33 ns of clock skew against them,
-  and through the u_cmul sum adder. Three fixes aimed at read causes were
-  each judged at global route and routed: the phase copies, the retimed
-  ROM and LMS paths, and the fitted wire model with its slew limit
-  (r07a, r07, r08; r06 −1.010, r08 −0.223 ns). The carry chain itself
-  has not been taken up.
-* Hold misses by 0.065 ns at fast (clk_half to clk_core, port_data_q to
-  hist0_wdata) and by 0.028 ns in shift. The ECO's hold repair reduced
-  these in the flow's view, but the round was undone because its reroute
-  lost setup (−0.223 to −0.396 ns). The ECO judges both corners in one
-  session, whose clk_half latency mixes the corners.
-* The ECO's setup repair finds no move on the carry chains, and a round
-  that is undone copies the routed database with its old file time, so
-  a later `make` reran the ECO. The stage now renews the time; that
-  change has not been run.
-* The clock report misses skew in clk_half (0.774 ns) and clk_qtr
-  (0.894 ns) and insertion in clk_qtr (3.10 ns) at slow, although the
-  tree stage read 0.417 and 0.459 ns. The fitted clock wire model is
-  120 ps pessimistic on average against extraction, with a cause not
-  found. The wide clock rule that was meant to hold the routed spread
-  left 208 clock nets open in r07 and was dropped.
-* The die area misses the outline goal by 3,727 um2 and the routed
-  utilization is 54.5% against 52% within one point. The floorplan sizes
-  the core from the netlist's area with the r04 growth factor, and the
-  1.0 ns slew limit of the flow added about 3,500 buffers.
-* Two SRAM data inputs (u_coef0.u_ram/A_DIN[28] and [60]) miss the slew
-  limit at slow by up to 13 ps.
-* The hand-off views of r08 were built but `make views-check` was not run
-  on them.
-* Release 1.1 (r08) reused r07's databases up to the clock tree, so it
-  is not built from one commit with an empty build folder.
+* Setup misses by 0.011 ns on one endpoint (r10), lms_wr_data[9], at
+  the end of the LMS update's carry chain of sg13g2_nand2_1 and
+  sg13g2_o21ai_1 cells. IHP has no larger o21ai, so the ECO's sizing
+  finds no move, and the path is launched 0.30 ns later than it is
+  captured. Fixes aimed at read causes were each judged at global route
+  and routed: the phase copies and retimed ROM and LMS paths (r07), the
+  fitted wire model with its slew limit (r07, r08), and the parallel
+  split-step sums with sized clock padding (r10); r06 −1.010, r08
+  −0.223, r10 −0.011 ns. An ECO step that delays such a capture clock
+  was tried on r10's routed database after the release run
+  (`runs/r10a-eco-trial.rst`); it is not in release 1.1.
+* Hold misses by 0.0005 ns on one input path in shift mode at fast
+  (s_axi_wdata[30] to host_wdata[30]). The ECO's hold round repairs
+  functional mode at the fast corner only.
+* The clock report misses skew at slow in all three domains (0.754,
+  0.740 and 0.659 ns) and clk_core's port skew is 0.536 ns against
+  0.5 ns. The latest sinks are the clock unit's registers at the pin,
+  on a chain of small padding buffers that legalization spreads; the
+  chain routed 0.29 ns later than the tree stage estimated, and the trees
+  up to 0.26 ns earlier. The balancing loop measures before legalization.
+  The fitted clock wire model is about 120 ps pessimistic against
+  extraction, with a cause not found.
+* Five SRAM data inputs miss the slew limit at slow, worst
+  u_coef1.u_ram/A_DIN[20] at 0.841 ns, driven from 340 um away through
+  band W1, where the control pins of u_coef0 and u_coef1 crowd the
+  routing. Repair judged the net at its driver.
+* The ECO's hold round found no wire to remove on the nets that its
+  cells touched, in r10 and in the trial on r08. The new buffers' nets
+  carry none, but why the nets of the cells that legalization moved had
+  none was not found. The reroute ended without a marker, and routing
+  and LVS passed in r10.
 * Images of tones 897 to 1,023 from the first halfband stage fall on
   receive tones 1,025 to 1,151 (design review R15). This is open with the
   owner of the requirements.
-* The placed count (68,027) is well above the estimate of about 34,000.
+* The placed count (66,013) is well above the estimate of about 34,000.
   The engine's complex multiplier, the FIR and the interpolator are the
   largest parts. The planned count is 68,000, and the sign-off size check
   passes.
-* Three mutants survive in r08: u_counters.elapsed_load[1] stuck at 1
+* Three mutants survive in r10, as in r08: u_counters.elapsed_load[1] stuck at 1
   (a flag of a 32-bit latency counter that needs 2^32 cycles), the
   counters' sampling phase, which changes no value that the
   specification fixes, and u_lms.c_valid_q stuck at 1 on product_low_q,
