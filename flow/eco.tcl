@@ -113,6 +113,68 @@ if {$round eq "hold"} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# An SRAM input whose routed slew is near the macro's limit gets a buffer
+# beside the pin. Repair judged these nets at their driver, and in r10
+# u_coef1.u_ram/A_DIN[20] kept 0.84 ns against 0.595 ns at slow, at the
+# end of 340 um of wire around the control pins of band W1. The SRAM
+# Liberty limits its inputs to 0.5952 ns at the slow corner.
+set macro_input_slew 0.5952
+
+proc buffer_macro_inputs {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew < 0.9 * $::macro_input_slew} {
+                continue
+            }
+            set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+            set name eco_macro_input_$count
+            insert_buffer -net [[$iterm getNet] getName] -load_pins $pin \
+                -buffer_cell sg13g2_buf_4 -buffer_name $name -net_name $name
+            incr count
+        }
+    }
+    puts "ECO: $count macro inputs buffered"
+}
+
+# A register that still misses setup after sizing gets a buffer ahead of
+# its clock pin, if the paths that it launches can give up the delay. In
+# r10 the last miss (-0.011 ns into lms_wr_data[9]) was an LMS carry chain
+# of sg13g2_o21ai_1 cells, which have no larger size, launched 0.30 ns
+# later than it was captured. Registers within 20 ps of a miss are taken
+# too, since the reroute moves slack by a few ps. The hold round repairs
+# what the later capture costs at the fast corner.
+proc delay_late_captures {} {
+    set launch_margin  0.3
+    set capture_margin 0.02
+    set count 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 50 \
+            -endpoint_path_count 1 -slack_max $capture_margin] {
+        set cell [get_cells -of_objects [get_property $path_end endpoint]]
+        set inst [sta::sta_to_db_inst $cell]
+        set clock_pin [$inst findITerm CLK]
+        set output [$inst findITerm Q]
+        if {$clock_pin eq "NULL" || $output eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set launch_slack [get_property [get_pins [get_full_name $cell]/Q] slack_max]
+        if {$launch_slack ne "" && $launch_slack < $launch_margin} {
+            puts "ECO: [get_full_name $cell] launches at [format %.3f $launch_slack] ns, clock left alone"
+            continue
+        }
+        set name eco_capture_delay_$count
+        insert_buffer -net [[$clock_pin getNet] getName] -load_pins [get_pins [get_full_name $cell]/CLK] \
+            -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name $name
+        puts "ECO: [get_full_name $cell] clock delayed by $name"
+        incr count
+    }
+    puts "ECO: $count capture clocks delayed"
+}
+
 # Cell, master and place of every instance before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -130,8 +192,10 @@ if {$round eq "setup"} {
     # Weak drivers on long routed nets come first, since their slew spoils
     # every path through them.
     repair_design -slew_margin 10 -cap_margin 10
+    buffer_macro_inputs
     if {$setup_worst < 0.0} {
         repair_timing -setup -repair_tns 100 {*}$repair_options
+        delay_late_captures
     }
 } else {
     repair_timing -hold -hold_margin 0.05 {*}$repair_options

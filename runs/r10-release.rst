@@ -117,6 +117,9 @@ hold round works in functional mode only.
 5. Not run or open
 ==================
 
-The ``--release`` run and ``make views-check`` are recorded in the
-README. The ECO changes that section 6 of ``runs/r10a-eco-trial.rst``
-describes came after this run and are not part of release 1.1.
+``signoff run --release`` on the same build printed ``SIGNOFF FAIL``
+(26 passed; failed: slack, clocks, electrical, goals), with its record
+check at 21 of 21. ``make views-check`` then passed: the models
+agreed with flat timing within 0.002 ns at a single port at slow and
+fast, in func and shift, and the abstract check passed. The two ECO steps of ``runs/r10a-eco-trial.rst`` came after this run
+and are not part of release 1.1.

@@ -53,3 +53,5 @@ r10-release,global_route,,,,-1.946,-68.484,-0.069,0,,3.777
 r10-release,route,65963,9520,52.4,-0.012,-0.012,-0.110,0,0,3.777
 r10-release,eco,66013,9530,52.4,-0.011,-0.011,0.043,0,0,3.777
 r10-release,signoff,66013,,52.4,-0.011,,-0.0005,,0,3.777
+r10a-eco-trial,eco,,,,0.122,0.000,0.043,0,0,3.777
+r10a-eco-trial,signoff,,,,0.122,,0.003,,,3.777

@@ -19,7 +19,9 @@ shift-mode input path, five SRAM data inputs miss the slew limit, the
 port skew of clk_core is 0.536 ns against 0.5 ns, and the own clock
 report misses skew in all three domains at slow. goals failed only on its
 stale pending row for the die area, which is now met. These stand in
-`signoff/pending`, and the table below gives the figures. RELEASE_LINE
+`signoff/pending`, and the table below gives the figures. `signoff run --release` on the same build then printed
+`SIGNOFF FAIL dmt_ec (not signed off): 26 passed; failed: slack, clocks, electrical, goals`,
+with its record check at 21 of 21.
 Release 1.1 was first named for run r08 (`runs/r08-release.rst`), which
 reused run r07's databases and is replaced by r10. Release 1.0 is run r06
 at commit `926d19a` (`runs/r06-release.rst`). `signoff` is the tool that
@@ -58,7 +60,7 @@ results.
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants pass with three survivors (see Known weaknesses) | r10, sign-off | met |
 | Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl pass | r10, sign-off | met |
 | Power on the workload | recorded | 61.1 mW (r08: 91.3 mW) | r10, sign-off | recorded |
-| Hand-off views against flat timing | 20 ps per interface | VIEWS_MEASURED | r10, `make views-check` | VIEWS_STATUS |
+| Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.002 ns, slow and fast, func and shift; abstract check pass | r10, `make views-check` | met |
 | CI on a clean checkout, empty HOME | about 20 minutes | 862 s (`.ci/run` at `5dc30a9`) | CI measurement | met |
 
 Of the project's own scripts in r10, the four-state check, the scan shift
@@ -176,9 +178,12 @@ build folder. Runs are pinned to 8 threads.
   and routed: the phase copies and retimed ROM and LMS paths (r07), the
   fitted wire model with its slew limit (r07, r08), and the parallel
   split-step sums with sized clock padding (r10); r06 −1.010, r08
-  −0.223, r10 −0.011 ns. An ECO step that delays such a capture clock
-  was tried on r10's routed database after the release run
-  (`runs/r10a-eco-trial.rst`); it is not in release 1.1.
+  −0.223, r10 −0.011 ns. After the release run, an ECO step that delays
+  such a capture clock and one that buffers SRAM inputs beside the pin
+  were tried on a copy of r10's routed database (`runs/r10a-eco-trial.rst`).
+  Sign-off's slack, electrical and routing checks then passed there
+  (setup +0.122 ns, hold +0.003 ns), and port skew still failed. Both
+  steps are committed for the next build and are not in release 1.1.
 * Hold misses by 0.0005 ns on one input path in shift mode at fast
   (s_axi_wdata[30] to host_wdata[30]). The ECO's hold round repairs
   functional mode at the fast corner only.
