@@ -61,7 +61,7 @@ results.
 | Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl pass | r10, sign-off | met |
 | Power on the workload | recorded | 61.1 mW (r08: 91.3 mW) | r10, sign-off | recorded |
 | Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.002 ns, slow and fast, func and shift; abstract check pass | r10, `make views-check` | met |
-| CI on a clean checkout, empty HOME | about 20 minutes | 862 s (`.ci/run` at `5dc30a9`) | CI measurement | met |
+| CI on a clean checkout, empty HOME | about 20 minutes | 947 s (`.ci/run` at `8a4c6f9` on a clean clone with an empty HOME; 862 s at `5dc30a9`) | CI measurement | met |
 
 Of the project's own scripts in r10, the four-state check, the scan shift
 of all 8 chains, the floorplan figures and check_floorplan passed, and the
