@@ -102,10 +102,11 @@ leaf at 2.597 ns and captured at 2.299 ns.
 Clock skew and port skew: the latest sinks of each domain are the clock
 unit's registers at the clk_core pin (u_clock_reset.align_q at 2.807 ns,
 dp_qtr_held_q at 2.803 ns). Their branch is a chain of small padding
-buffers stacked at the root and spread by legalization, and it routed
-0.29 ns later than the tree stage estimated, while the trees routed up to
-0.26 ns earlier. The balancing loop measures before legalization, so it
-sees neither.
+buffers stacked at the root. The balancing loop measured the clk_core
+branch at 2.52 ns before legalization spread the buffers, the tree checks
+after legalization read 2.77 ns, and the route 2.81 ns. The earliest
+sinks of the trees routed 0.26 ns earlier than the tree checks estimated
+(2.31 to 2.05 ns), which is the clock wire model's pessimism.
 
 Electrical: u_coef1.u_ram/A_DIN[20] is driven from 340 um away, through
 band W1, and the flow's repair judged the net at its driver. The ECO's

@@ -190,9 +190,11 @@ build folder. Runs are pinned to 8 threads.
 * The clock report misses skew at slow in all three domains (0.754,
   0.740 and 0.659 ns) and clk_core's port skew is 0.536 ns against
   0.5 ns. The latest sinks are the clock unit's registers at the pin,
-  on a chain of small padding buffers that legalization spreads; the
-  chain routed 0.29 ns later than the tree stage estimated, and the trees
-  up to 0.26 ns earlier. The balancing loop measures before legalization.
+  on a chain of small padding buffers stacked at the root. The balancing
+  loop measured it at 2.52 ns before legalization spread the buffers;
+  the tree checks then read 2.77 ns and the route 2.81 ns, while the
+  earliest sinks of the trees routed 0.26 ns earlier than estimated
+  (2.31 to 2.05 ns). The loop should measure after legalization.
   The fitted clock wire model is about 120 ps pessimistic against
   extraction, with a cause not found.
 * Five SRAM data inputs miss the slew limit at slow, worst
