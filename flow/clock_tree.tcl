@@ -518,6 +518,11 @@ report_groups "Before balancing, slow corner, func mode (ns)"
 # remains.
 set tolerance  0.05
 set step_delay 0.12
+# Each pass is measured on legal positions. In r10 the padding chains were
+# measured where insert_buffer stacked them, and legalization then spread
+# the clock unit's branch from 2.52 to 2.77 ns.
+detailed_placement
+estimate_parasitics -placement
 set target [lindex [group_statistics [dict get $tree_nets core]] 2]
 for {set pass 0} {$pass < 8} {incr pass} {
     set means {}
@@ -559,6 +564,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
         }
         set changed 1
     }
+    detailed_placement
     estimate_parasitics -placement
     if {!$changed} {
         break
@@ -654,6 +660,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
         incr leaf_pads
         incr padded
     }
+    detailed_placement
     estimate_parasitics -placement
     puts [format "leaf balancing pass %d: %d groups below %.3f ns padded" $pass $padded $floor]
     lappend report_lines [format "  leaf pass %d: %d groups below %.3f ns padded (latest register %.3f ns)" \

@@ -30,12 +30,21 @@ if {$round eq "setup_check"} {
     exit 0
 }
 
-set source [expr {$round eq "hold" ? "eco" : "route"}]
+set hold_rounds {hold hold_shift}
+set source [expr {$round in $hold_rounds ? "eco" : "route"}]
 load_database $flow_dir/$source.odb
 
-# Port budgets count from the mean arrival of the built trees
+# Port budgets count from the mean arrival of the built trees. The second
+# hold round reads the shift mode's own constraints, since the flow's
+# constraints hold the functional budgets of the ports: in r10 an AXI
+# input missed hold in shift mode at fast by 0.0005 ns after the
+# functional hold round had passed.
 set ::clock_tree_built 1
-read_flow_constraints
+if {$round eq "hold_shift"} {
+    read_sdc constraints/dmt_ec_shift.sdc
+} else {
+    read_flow_constraints
+}
 
 foreach corner $flow_corners {
     read_spef -corner $corner $flow_dir/${source}_$corner.spef
@@ -75,9 +84,11 @@ proc slow_setup {log} {
 }
 
 proc run_hold_round {} {
-    if {[catch {exec env ECO_ROUND=hold FLOW_CORNER=fast openroad -no_init -exit [info script] \
-            > $::flow_dir/logs/eco_hold.log 2>@1}]} {
-        error "ECO hold round stopped, see $::flow_dir/logs/eco_hold.log"
+    foreach round $::hold_rounds {
+        if {[catch {exec env ECO_ROUND=$round FLOW_CORNER=fast openroad -no_init -exit [info script] \
+                > $::flow_dir/logs/eco_$round.log 2>@1}]} {
+            error "ECO $round round stopped, see $::flow_dir/logs/eco_$round.log"
+        }
     }
 }
 
@@ -93,18 +104,19 @@ if {$round eq "setup" && $setup_worst >= 0.0 && $electrical == 0} {
     run_hold_round
     exit 0
 }
-if {$round eq "hold" && $hold_worst >= 0.0} {
+if {$round in $hold_rounds && $hold_worst >= 0.0} {
     set handle [open $figures a]
-    puts $handle [format "hold round passed on: fast hold %.3f ns" $hold_worst]
+    puts $handle [format "%s round passed on: fast hold %.3f ns" $round $hold_worst]
     close $handle
     exit 0
 }
 
-# The hold round can be undone back to the setup round's result
-if {$round eq "hold"} {
-    file copy -force $flow_dir/eco.odb $flow_dir/eco_setup.odb
+# A hold round can be undone back to the result of the round before it
+if {$round in $hold_rounds} {
+    set kept [dict get {hold eco_setup hold_shift eco_hold} $round]
+    file copy -force $flow_dir/eco.odb $flow_dir/$kept.odb
     foreach corner {slow fast} {
-        file copy -force $flow_dir/eco_$corner.spef $flow_dir/eco_setup_$corner.spef
+        file copy -force $flow_dir/eco_$corner.spef $flow_dir/${kept}_$corner.spef
     }
     set setup_before [slow_setup eco_setup_check_before]
 }
@@ -300,7 +312,7 @@ set handle [open $figures a]
 if {$round eq "setup"} {
     write_corner_figures after_setup $figures
 } else {
-    puts $handle [format "%-14s %-6s %-6s wns %8.3f  tns %10.3f" after_hold fast hold \
+    puts $handle [format "%-14s %-6s %-6s wns %8.3f  tns %10.3f" after_$round fast hold \
         $hold_after [sta::total_negative_slack -min]]
 }
 puts $handle [format "%-24s %d" eco_cells_$round $changed_cells]
@@ -325,7 +337,6 @@ if {$round eq "setup"} {
 } else {
     set setup_after [slow_setup eco_setup_check_after]
     set undo [expr {$hold_after < $hold_worst || $setup_after < min($setup_before, 0.0)}]
-    set kept eco_setup
     set summary [format "fast hold %.3f to %.3f ns, slow setup %.3f to %.3f ns" \
         $hold_worst $hold_after $setup_before $setup_after]
 }

@@ -167,6 +167,19 @@ set wire_rc_file [file join [file dirname [file normalize [info script]]] wire_r
 
 proc set_fitted_wire_rc {} {
     source $::wire_rc_file
+    # Clock wires are estimated with the fitted Metal4 values per um. The
+    # fitted clock value per um (1.56 ohm/um at slow) averages all clock
+    # nets, most of them short leaf nets whose vias (20 ohm a cut) carry
+    # their resistance, while a long trunk on Metal3 to Metal5 has about
+    # 0.44 ohm/um. On r10's tree the per-um value put the trees' earliest
+    # sinks 0.26 ns later than routing did and the clock unit's short
+    # branch at the pin 0.04 ns earlier, so that the branch, balanced to
+    # the trees' estimate, routed 0.54 ns after the mean port register.
+    foreach corner [sta::scenes] {
+        if {$corner in {slow fast}} {
+            set_wire_rc -corner $corner -clock -layer Metal4
+        }
+    }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     foreach {layer adjustment} $::layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
