@@ -58,6 +58,208 @@ if {$round eq "setup"} {
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Clock sinks into one window
+# ----------------------------------------------------------------------------
+
+# The tree stage balances on placement estimates, and the routed clock
+# nets differ from them by a spread that no estimate takes up: in the
+# trial of the Metal4 clock wire model on r10's placement the routed
+# arrivals were 0.05 ns earlier than estimated on average, but single
+# sinks up to 0.16 ns earlier and 0.24 ns later, where a clock net had
+# to go round an SRAM. The specification allows 0.6 ns of skew within a
+# domain and across a crossing. The setup round takes the routed arrivals
+# of every register and SRAM clock pin of the three functional clocks at
+# the slow corner, picks a window of clock_window ns, and brings the other
+# sinks into it: a late sink gets a larger driver on its path where the
+# window then holds more sinks, and a leaf net's early sinks get a small
+# buffer ahead of them, up to three deep. One window over all three clocks
+# also bounds the skew of every crossing.
+set clock_window 0.45
+set clock_aim    0.05
+set clock_window_end 1e30
+
+# Register and SRAM clock pins with their arrival at the slow corner. The
+# dividers hang on the clock port's buffer, ahead of every tree, and are
+# generators, not sinks.
+proc clock_sink_arrivals {} {
+    set result [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set iterm [$inst findITerm A_CLK]
+        } elseif {[$inst findITerm Q] ne "NULL"} {
+            set iterm [$inst findITerm CLK]
+        } else {
+            continue
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match clk_core_port_buffer* [[$driver getInst] getName]]} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[llength [get_property $pin clocks]] == 0} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        dict set result [get_full_name $pin] $arrival
+    }
+    return $result
+}
+
+# The window's start. A late sink can only be made earlier by a larger
+# driver, which moves its neighbours too, while an early sink takes a pad
+# of its own, so each late sink counts as clock_late_cost leaf nets to
+# pad. Window ends are tried at the latest few hundred sinks.
+set clock_late_cost 10
+
+proc clock_window_start {arrivals} {
+    set net_of [dict create]
+    dict for {pin arrival} $arrivals {
+        dict set net_of $pin [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    }
+    set sorted [lsort -real -stride 2 -index 1 $arrivals]
+    set count [expr {[llength $sorted] / 2}]
+    set best_cost 1e30
+    set best_start 0.0
+    for {set late 0} {$late < min($count, 300)} {incr late} {
+        set end [lindex $sorted [expr {2 * ($count - 1 - $late) + 1}]]
+        set start [expr {$end - $::clock_window}]
+        set nets [dict create]
+        foreach {pin arrival} $sorted {
+            if {$arrival >= $start} {
+                break
+            }
+            dict set nets [dict get $net_of $pin] 1
+        }
+        set cost [expr {[dict size $nets] + $::clock_late_cost * $late}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best_start $start
+        }
+    }
+    return $best_start
+}
+
+proc clock_window_misses {arrivals start} {
+    set early 0
+    set late 0
+    dict for {pin arrival} $arrivals {
+        if {$arrival < $start} {
+            incr early
+        } elseif {$arrival > $start + $::clock_window} {
+            incr late
+        }
+    }
+    list $early $late
+}
+
+proc clock_driver_of {pin_name} {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+        return ""
+    }
+    return [get_cells -of_objects $driver]
+}
+
+proc balance_clock_sinks {} {
+    set_case_analysis 0 [get_ports scan_mode]
+    set arrivals [clock_sink_arrivals]
+    set start [clock_window_start $arrivals]
+    lassign [clock_window_misses $arrivals $start] early late
+    set values [lsort -real [dict values $arrivals]]
+    puts [format "ECO: clock sinks %d from %.3f to %.3f ns, window %.3f to %.3f ns, %d early, %d late" \
+        [llength $values] [lindex $values 0] [lindex $values end] $start [expr {$start + $::clock_window}] $early $late]
+
+    # Late sinks: a larger driver on the path, from the leaf upwards, kept
+    # where the window then holds more sinks
+    set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set tried [dict create]
+    set resized 0
+    dict for {pin arrival} $arrivals {
+        if {$arrival <= $start + $::clock_window} {
+            continue
+        }
+        set pin_name $pin
+        for {set depth 0} {$depth < 6} {incr depth} {
+            set cell [clock_driver_of $pin_name]
+            if {$cell eq ""} {
+                break
+            }
+            set name [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            set pin_name $name/A
+            if {[dict exists $tried $name] || ![dict exists $larger $master]} {
+                continue
+            }
+            dict set tried $name 1
+            set inside [expr {[llength [dict values $arrivals]] - [tcl::mathop::+ {*}[clock_window_misses $arrivals $start]]}]
+            replace_cell $cell [dict get $larger $master]
+            set trial [clock_sink_arrivals]
+            set trial_inside [expr {[llength [dict values $trial]] - [tcl::mathop::+ {*}[clock_window_misses $trial $start]]}]
+            if {$trial_inside > $inside} {
+                set arrivals $trial
+                incr resized
+                puts "ECO: clock driver $name from $master to [dict get $larger $master]"
+                if {[dict get $arrivals $pin] <= $start + $::clock_window} {
+                    break
+                }
+            } else {
+                replace_cell $cell $master
+            }
+        }
+    }
+    set arrivals [clock_sink_arrivals]
+
+    # Early sinks: a small buffer ahead of each leaf net's early sinks, and
+    # another ahead of those still early, up to three deep
+    set padded 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set groups [dict create]
+        dict for {pin arrival} $arrivals {
+            if {$arrival < $start + $::clock_aim} {
+                dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+            }
+        }
+        # A leaf net is padded only where one of its sinks is early
+        set groups [dict filter $groups script {net pins} {
+            expr {[tcl::mathfunc::min {*}[lmap p $pins {dict get $arrivals $p}]] < $start}
+        }]
+        if {[dict size $groups] == 0} {
+            break
+        }
+        dict for {net pins} $groups {
+            set name eco_clock_pad_${pass}_$padded
+            insert_buffer -net $net -load_pins [get_pins $pins] \
+                -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name $name
+            incr padded
+        }
+        set arrivals [clock_sink_arrivals]
+    }
+    lassign [clock_window_misses $arrivals $start] early late
+    set values [lsort -real [dict values $arrivals]]
+    set ::clock_window_end [expr {$start + $::clock_window}]
+    puts [format "ECO: clock sinks after %d drivers resized and %d pads: %.3f to %.3f ns, %d early, %d late" \
+        $resized $padded [lindex $values 0] [lindex $values end] $early $late]
+    unset_case_analysis [get_ports scan_mode]
+    list $resized $padded
+}
+
+proc clock_window_met {} {
+    set_case_analysis 0 [get_ports scan_mode]
+    set arrivals [clock_sink_arrivals]
+    set misses [clock_window_misses $arrivals [clock_window_start $arrivals]]
+    unset_case_analysis [get_ports scan_mode]
+    expr {[tcl::mathop::+ {*}$misses] == 0}
+}
+
+# ----------------------------------------------------------------------------
 # Pass through
 # ----------------------------------------------------------------------------
 
@@ -92,8 +294,8 @@ proc run_hold_round {} {
     }
 }
 
-if {$round eq "setup" && $setup_worst >= 0.0 && $electrical == 0} {
-    puts "No setup or electrical violators, the routed database is passed on"
+if {$round eq "setup" && $setup_worst >= 0.0 && $electrical == 0 && [clock_window_met]} {
+    puts "No setup or electrical violators and the clock sinks in one window, the routed database is passed on"
     write_db $flow_dir/eco.odb
     foreach corner {slow fast} {
         file copy -force $flow_dir/route_$corner.spef $flow_dir/eco_$corner.spef
@@ -164,9 +366,15 @@ proc delay_late_captures {} {
     set launch_margin  0.3
     set capture_margin 0.02
     set count 0
+    # Names first: the path ends do not outlive a change of the netlist, and
+    # in r11 the second insertion read a freed one (signal 11).
+    set names {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 50 \
             -endpoint_path_count 1 -slack_max $capture_margin] {
-        set cell [get_cells -of_objects [get_property $path_end endpoint]]
+        lappend names [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+    }
+    foreach name [lsort -unique $names] {
+        set cell [get_cells $name]
         set inst [sta::sta_to_db_inst $cell]
         set clock_pin [$inst findITerm CLK]
         set output [$inst findITerm Q]
@@ -178,10 +386,16 @@ proc delay_late_captures {} {
             puts "ECO: [get_full_name $cell] launches at [format %.3f $launch_slack] ns, clock left alone"
             continue
         }
-        set name eco_capture_delay_$count
+        # The later capture must stay inside the clock window
+        set arrival [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
+        if {$arrival + 0.15 > $::clock_window_end} {
+            puts "ECO: [get_full_name $cell] clock at [format %.3f $arrival] ns, too late to delay"
+            continue
+        }
+        set buffer eco_capture_delay_$count
         insert_buffer -net [[$clock_pin getNet] getName] -load_pins [get_pins [get_full_name $cell]/CLK] \
-            -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name $name
-        puts "ECO: [get_full_name $cell] clock delayed by $name"
+            -buffer_cell sg13g2_buf_2 -buffer_name $buffer -net_name $buffer
+        puts "ECO: [get_full_name $cell] clock delayed by $buffer"
         incr count
     }
     puts "ECO: $count capture clocks delayed"
@@ -201,6 +415,7 @@ global_route -start_incremental
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 
 if {$round eq "setup"} {
+    balance_clock_sinks
     # Weak drivers on long routed nets come first, since their slew spoils
     # every path through them.
     repair_design -slew_margin 10 -cap_margin 10
