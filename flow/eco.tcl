@@ -244,7 +244,9 @@ proc balance_clock_sinks {} {
     }
     lassign [clock_window_misses $arrivals $start] early late
     set values [lsort -real [dict values $arrivals]]
-    set ::clock_window_end [expr {$start + $::clock_window}]
+    # A capture delay may reach the latest sink that stays late, which
+    # widens no spread
+    set ::clock_window_end [expr {max($start + $::clock_window, [lindex $values end])}]
     puts [format "ECO: clock sinks after %d drivers resized and %d pads: %.3f to %.3f ns, %d early, %d late" \
         $resized $padded [lindex $values 0] [lindex $values end] $early $late]
     unset_case_analysis [get_ports scan_mode]
@@ -392,13 +394,50 @@ proc delay_late_captures {} {
             puts "ECO: [get_full_name $cell] clock at [format %.3f $arrival] ns, too late to delay"
             continue
         }
-        set buffer eco_capture_delay_$count
-        insert_buffer -net [[$clock_pin getNet] getName] -load_pins [get_pins [get_full_name $cell]/CLK] \
-            -buffer_cell sg13g2_buf_2 -buffer_name $buffer -net_name $buffer
-        puts "ECO: [get_full_name $cell] clock delayed by $buffer"
-        incr count
+        # One sg13g2_buf_2 after another, up to three, while the register
+        # still misses, the paths that it launches keep launch_margin, and
+        # the clock stays inside the window
+        set clock_name [get_full_name $cell]/CLK
+        for {set step 0} {$step < 3} {incr step} {
+            set buffer eco_capture_delay_$count
+            insert_buffer -net [[$clock_pin getNet] getName] -load_pins [get_pins $clock_name] \
+                -buffer_cell sg13g2_buf_2 -buffer_name $buffer -net_name $buffer
+            incr count
+            set before_step $arrival
+            set arrival [get_property [get_pins $clock_name] arrival_max_rise]
+            set step_delay [expr {$arrival - $before_step}]
+            set capture_slack [get_property [get_pins [get_full_name $cell]/D] slack_max]
+            set launch_slack [get_property [get_pins [get_full_name $cell]/Q] slack_max]
+            puts [format "ECO: %s clock delayed by %s to %.3f ns, capture slack %.3f ns, launch slack %.3f ns" \
+                [get_full_name $cell] $buffer $arrival $capture_slack $launch_slack]
+            if {$capture_slack eq "" || $launch_slack eq ""
+                    || $capture_slack >= $capture_margin || $launch_slack < $launch_margin} {
+                break
+            }
+            if {$arrival + $step_delay > $::clock_window_end} {
+                # No room for another buffer: the last one takes the size
+                # that gives the most capture slack with its clock still in
+                # the window
+                set last [clock_driver_of $clock_name]
+                set best_cell sg13g2_buf_2
+                set best_slack $capture_slack
+                foreach size {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+                    replace_cell $last $size
+                    set trial_arrival [get_property [get_pins $clock_name] arrival_max_rise]
+                    set trial_slack [get_property [get_pins [get_full_name $cell]/D] slack_max]
+                    puts [format "ECO: %s as %s: clock %.3f ns, capture slack %.3f ns" \
+                        [get_full_name $last] $size $trial_arrival $trial_slack]
+                    if {$trial_arrival <= $::clock_window_end && $trial_slack > $best_slack} {
+                        set best_cell $size
+                        set best_slack $trial_slack
+                    }
+                }
+                replace_cell $last $best_cell
+                break
+            }
+        }
     }
-    puts "ECO: $count capture clocks delayed"
+    puts "ECO: $count capture clock delay buffers"
 }
 
 # Cell, master and place of every instance before the repair
