@@ -23,7 +23,7 @@ C      A, and clock wires estimated with the fitted Metal4 values
 D      C, and far leaf trunks led round the SRAM columns
 =====  ==============================================================
 
-A was routed to study the wire model. C became commit ``a9e28ed``, built
+A was routed to study the wire model (rows r11-tree-a in runs.csv). C became commit ``a9e28ed``, built
 from a clean clone as r11. r11 stopped in the ECO stage (below), and its
 routed database served the trials of the ECO's clock round.
 

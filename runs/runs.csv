@@ -55,6 +55,6 @@ r10-release,eco,66013,9530,52.4,-0.011,-0.011,0.043,0,0,3.777
 r10-release,signoff,66013,,52.4,-0.011,,-0.0005,,0,3.777
 r10a-eco-trial,eco,,,,0.122,0.000,0.043,0,0,3.777
 r10a-eco-trial,signoff,,,,0.122,,0.003,,,3.777
-r11-clock-trials (tree A),route,,,,-0.048,-0.094,,,0,3.777
-r11-clock-trials (tree A),eco,,,,0.055,0.000,0.015,,0,3.777
-r11-clock-trials (r11),route,,,,-0.187,-0.317,-0.195,,0,3.777
+r11-tree-a,route,,,,-0.048,-0.094,,,0,3.777
+r11-tree-a,eco,,,,0.055,0.000,0.015,,0,3.777
+r11-clock-trials,route,,,,-0.187,-0.317,-0.195,,0,3.777
