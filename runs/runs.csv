@@ -58,3 +58,5 @@ r10a-eco-trial,signoff,,,,0.122,,0.003,,,3.777
 r11-tree-a,route,,,,-0.048,-0.094,,,0,3.777
 r11-tree-a,eco,,,,0.055,0.000,0.015,,0,3.777
 r11-clock-trials,route,,,,-0.187,-0.317,-0.195,,0,3.777
+r12-release,eco,65940,9533,52.3,0.039,0.000,0.050,,0,3.777
+r12-release,signoff,65940,,52.3,0.039,,-0.039,,0,3.777

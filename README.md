@@ -10,30 +10,34 @@ together with a 16-tap correction FIR on the transmit tap, from the receive
 samples. It runs at 141.312 MHz (clk_core) with the on-block clocks clk_half
 and clk_qtr, holds ten 256x64 single-port SRAMs and has AXI4-Lite registers.
 
-**The block is not signed off.** Release 1.1 is run r10 at commit
-`3bbdb32` (`runs/r10-release.rst`), built from a clean checkout with an
+**The block is not signed off.** Release 1.1 is run r12 at commit
+`9f55bf6` (`runs/r12-release.rst`), built from a clean checkout with an
 empty build folder. `make signoff SIGNOFF_FLAGS=--record` printed
-`SIGNOFF FAIL dmt_ec (not signed off): 25 passed; failed: slack, clocks, goals; open: electrical`.
-Setup misses by 0.011 ns on one endpoint, hold by 0.0005 ns on one
-shift-mode input path, five SRAM data inputs miss the slew limit, the
-port skew of clk_core is 0.536 ns against 0.5 ns, and the own clock
-report misses skew in all three domains at slow. goals failed only on its
-stale pending row for the die area, which is now met. These stand in
-`signoff/pending`, and the table below gives the figures. `signoff run --release` on the same build then printed
-`SIGNOFF FAIL dmt_ec (not signed off): 26 passed; failed: slack, clocks, electrical, goals`,
+`SIGNOFF FAIL dmt_ec (not signed off): 25 passed; failed: antenna, slack, clocks; open: electrical`.
+Setup, the port skew of clk_core, the SRAM input slews and the own clock
+report are met. Hold misses by 0.039 ns on three shift-mode input paths
+at fast, three pins of one net miss the slew limit at slow, one clock pin
+has 182 ps of slew at typical, and one net breaks the antenna rule (a
+ratio of 214 against 200). All four sit on nets that go round an SRAM.
+These stand in `signoff/pending`, and the table below gives the figures.
+The release commit still held the pending rows of r10 for setup and port
+skew, under which nothing fails any more, so `slack` and `clocks` also
+failed on those rows; the recording commit removes them.
+`signoff run --release` on the same build then printed
+`SIGNOFF FAIL dmt_ec (not signed off): 26 passed; failed: antenna, slack, clocks, electrical`,
 with its record check at 21 of 21.
-Release 1.1 was first named for run r08 (`runs/r08-release.rst`), which
-reused run r07's databases and is replaced by r10. Release 1.0 is run r06
-at commit `926d19a` (`runs/r06-release.rst`). `signoff` is the tool that
-signs the block off, and only SIGNOFF PASS counts as signed off.
+Release 1.1 was first named for run r08 and then for run r10 at commit
+`3bbdb32` (`runs/r10-release.rst`); r12 replaces both. Release 1.0 is run
+r06 at commit `926d19a` (`runs/r06-release.rst`). `signoff` is the tool
+that signs the block off, and only SIGNOFF PASS counts as signed off.
 
-![Layout of run r10](runs/layout.png)
+![Layout of run r12](runs/layout.png)
 
-![Clock nets of run r10](runs/clock_tree.png)
+![Clock nets of run r12](runs/clock_tree.png)
 
 ## Targets and measured results
 
-The figures come from run r10 at commit `3bbdb32` unless the run column
+The figures come from run r12 at commit `9f55bf6` unless the run column
 says otherwise. Times are at the slow corner (1.08 V, 125 C) with 5% OCV
 unless marked.
 
@@ -42,37 +46,36 @@ results.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | −0.011 ns on 1 of 15,013 endpoints (u_lms.d_q_q[1] to lms_wr_data[9], the LMS update's carry chain) | r10, sign-off | missed |
-| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | −0.0005 ns in shift at fast (s_axi_wdata[30] to host_wdata[30]); met in func at every corner | r10, sign-off | missed |
-| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | at most 2.81 ns at slow and 1.20 ns at fast (own script) | r10, `clock_report.tcl` | met |
-| Skew within each domain and per crossing | 0.6 ns | slow: clk_core 0.754, clk_half 0.740, clk_qtr 0.659 ns, crossings 0.15 to 0.67 ns; fast: 0.20 to 0.30 ns (own script) | r10, `clock_report.tcl` | missed at slow |
-| Clock pin slew at the typical corner | 150 ps | met (sign-off clocks check; 104.8 ps at the tree stage) | r10, sign-off | met |
-| Port registers near the mean clock arrival, func and shift | sign-off clocks rule, 0.5 ns | clk_core 0.536 ns (u_clock_reset.align_q); the other clocks and shift met | r10, sign-off | missed |
-| Static IR drop per rail | 2.5% | pass | r10, sign-off | met |
-| Die area and outline aspect (locked goals) | 3,715,000 to 3,865,000 um2; 1.386 to 1.414 | 3,862,326 um2; 1.390 | r10, sign-off and `floorplan_figures.tcl` | met |
-| Utilization of the routed design | 52% within one point | 52.4% (49.7% at placement) | r10, `check_floorplan.py --routed` | met |
+| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | +0.039 ns (r10: −0.011 ns) | r12, sign-off | met |
+| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | −0.039 ns in shift at fast on 3 endpoints (s_axi_wdata[30] to host_wdata[30]); met in func at every corner | r12, sign-off | missed |
+| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | at most 2.73 ns at slow and 1.23 ns at fast (own script) | r12, `clock_report.tcl` | met |
+| Skew within each domain and per crossing | 0.6 ns | slow: clk_core 0.587, clk_half 0.569, clk_qtr 0.087 ns, crossings 0.090 to 0.532 ns; fast: 0.08 to 0.32 ns (own script) | r12, `clock_report.tcl` | met |
+| Clock pin slew at the typical corner | 150 ps | 182.16 ps on 1 of 6,938 pins (u_fir.operand_coef[19]/CLK) | r12, sign-off | missed |
+| Port registers near the mean clock arrival, func and shift | sign-off clocks rule, 0.5 ns | met for every clock (r10: clk_core 0.536 ns) | r12, sign-off | met |
+| Static IR drop per rail | 2.5% | pass | r12, sign-off | met |
+| Die area and outline aspect (locked goals) | 3,715,000 to 3,865,000 um2; 1.386 to 1.414 | 3,862,326 um2; 1.390 | r12, sign-off and `floorplan_figures.tcl` | met |
+| Utilization of the routed design | 52% within one point | 52.3% (49.7% at placement) | r12, `check_floorplan.py --routed` | met |
 | Replica every 35,328 core cycles (REPLICA_CYCLES) | 35,328 | 35,328 | bench workload | met |
 | Last tone to replica complete (REPLICA_LATENCY) | 12,000 | 7,835 | bench workload | met |
 | Receive sample to cleaned sample | 4 clk_qtr cycles | 3 | bench latency | met |
-| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,646 mapped without buffers and ties, 66,013 placed | r10, sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 5 SRAM inputs over 0.595 ns at slow, worst u_coef1.u_ram/A_DIN[20] 0.841 ns; that pin also at typical and fast; no load miss | r10, sign-off | missed |
-| DRC, LVS, antenna, routing, parasitics | no marker | all pass | r10, sign-off | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants pass with three survivors (see Known weaknesses) | r10, sign-off | met |
-| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl pass | r10, sign-off | met |
-| Power on the workload | recorded | 61.1 mW (r08: 91.3 mW) | r10, sign-off | recorded |
-| Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.002 ns, slow and fast, func and shift; abstract check pass | r10, `make views-check` | met |
+| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,646 mapped without buffers and ties, 65,940 placed | r12, sign-off | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 3 pins of one net at slow, worst _172321_/A1 3.324 ns against 2.507 ns; no SRAM input and no load miss | r12, sign-off | missed |
+| Antenna | kit rule | 1 net, _072790_ on Metal2, ratio 214 against 200 | r12, sign-off | missed |
+| DRC, LVS, routing, parasitics | no marker | all pass | r12, sign-off | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants pass with three survivors (see Known weaknesses) | r12, sign-off | met |
+| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl pass | r12, sign-off | met |
+| Power on the workload | recorded | 60.9 mW (r10: 61.1 mW) | r12, sign-off | recorded |
+| Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.002 ns, slow and fast, func and shift; abstract check pass | r12, `make views-check` | met |
 | CI on a clean checkout, empty HOME | about 20 minutes | 947 s (`.ci/run` at `8a4c6f9` on a clean clone with an empty HOME; 862 s at `5dc30a9`) | CI measurement | met |
 
-Of the project's own scripts in r10, the four-state check, the scan shift
-of all 8 chains, the floorplan figures and check_floorplan passed, and the
-clock report failed on skew at slow.
+Of the project's own scripts in r12, the four-state check, the scan shift
+of all 8 chains, the clock report, the floorplan figures and
+check_floorplan passed.
 
-What is closed in release 1.1: the outline and utilization goals, the
-split step's setup paths, clock insertion within 3.0 ns, the fast-corner
-hold misses in functional mode, and the clock power (61.1 mW on the
-workload, against 91.3 mW in r08, from 609 leaf padding buffers instead of
-3,018). What is open: the items of `signoff/pending` and the Known
-weaknesses.
+What is closed in release 1.1: setup, clock insertion and skew per domain
+and crossing, the port skew, the SRAM input slews, the outline and
+utilization goals and the functional hold at every corner. What is open:
+the items of `signoff/pending` and the Known weaknesses.
 
 ## RTL freeze
 
@@ -170,50 +173,45 @@ build folder. Runs are pinned to 8 threads.
 
 ## Known weaknesses
 
-* Setup misses by 0.011 ns on one endpoint (r10), lms_wr_data[9], at
-  the end of the LMS update's carry chain of sg13g2_nand2_1 and
-  sg13g2_o21ai_1 cells. IHP has no larger o21ai, so the ECO's sizing
-  finds no move, and the path is launched 0.30 ns later than it is
-  captured. Fixes aimed at read causes were each judged at global route
-  and routed: the phase copies and retimed ROM and LMS paths (r07), the
-  fitted wire model with its slew limit (r07, r08), and the parallel
-  split-step sums with sized clock padding (r10); r06 −1.010, r08
-  −0.223, r10 −0.011 ns. After the release run, an ECO step that delays
-  such a capture clock and one that buffers SRAM inputs beside the pin
-  were tried on a copy of r10's routed database (`runs/r10a-eco-trial.rst`).
-  Sign-off's slack, electrical and routing checks then passed there
-  (setup +0.122 ns, hold +0.003 ns), and port skew still failed. Both
-  steps are committed for the next build and are not in release 1.1.
-* Hold misses by 0.0005 ns on one input path in shift mode at fast
-  (s_axi_wdata[30] to host_wdata[30]). The ECO's hold round repairs
-  functional mode at the fast corner only.
-* The clock report misses skew at slow in all three domains (0.754,
-  0.740 and 0.659 ns) and clk_core's port skew is 0.536 ns against
-  0.5 ns. The latest sinks are the clock unit's registers at the pin,
-  on a chain of small padding buffers stacked at the root. The balancing
-  loop measured it at 2.52 ns before legalization spread the buffers;
-  the tree checks then read 2.77 ns and the route 2.81 ns, while the
-  earliest sinks of the trees routed 0.26 ns earlier than estimated
-  (2.31 to 2.05 ns). The loop should measure after legalization.
-  The fitted clock wire model is about 120 ps pessimistic against
-  extraction, with a cause not found.
-* Five SRAM data inputs miss the slew limit at slow, worst
-  u_coef1.u_ram/A_DIN[20] at 0.841 ns, driven from 340 um away through
-  band W1, where the control pins of u_coef0 and u_coef1 crowd the
-  routing. Repair judged the net at its driver.
+* Hold misses by 0.039 ns on three input paths in shift mode at fast
+  (r12, s_axi_wdata[30] to host_wdata[30]). The capture register hangs on
+  a far leaf trunk of clk_half at 1.380 ns, while the input budget counts
+  from 0.947 ns. The ECO's shift-mode hold round read +0.050 ns on the
+  same database and passed it on; the cause of that disagreement was not
+  found (one suspect: the ECO reads its constraints before the
+  parasitics).
+* Nets that go round an SRAM. The SRAMs block the clock and signal
+  layers, and neither the placement estimates nor the tree builder see
+  the detour. In r12 a signal net routed 1,769 um for 181 um (three pins
+  at 3.324 ns of slew against 2.507 ns), a clock leaf net 1,317 um
+  (182 ps of clock pin slew at typical), and 173 of 9,510 clock
+  connections cross an SRAM both ways. The ECO's hold round does not
+  repair slew after its reroute. One net also breaks the antenna rule
+  (ratio 214 against 200) after four repair rounds.
+* The routed clock spread. Balanced on the Metal4 clock wire model, the
+  routed arrivals still differ from the estimate by up to 0.24 ns on
+  single sinks (`runs/r11-clock-trials.rst`). The ECO's clock round
+  brings the routed sinks into a 0.45 ns window of late (derated)
+  arrivals; 27 sinks stayed late, behind nets that go round the SRAMs,
+  and clk_core's skew is 0.587 ns against 0.6 ns. The setup round is
+  judged and undone as a whole, so a round that costs setup also loses
+  its clock changes.
+* Setup of the LMS update's carry chain into lms_wr_data[7] and [9] is met
+  by delaying their capture clocks in the ECO (two sg13g2_buf_2, the
+  second sized to sg13g2_buf_4), not in the logic: IHP has no larger
+  o21ai, and sizing finds no move.
 * The ECO's hold round found no wire to remove on the nets that its
-  cells touched, in r10 and in the trial on r08. The new buffers' nets
-  carry none, but why the nets of the cells that legalization moved had
-  none was not found. The reroute ended without a marker, and routing
-  and LVS passed in r10.
+  cells touched, in r10 and r12. The new buffers' nets carry none, but
+  why the nets of the cells that legalization moved had none was not
+  found. The reroute ended without a marker, and routing and LVS passed.
 * Images of tones 897 to 1,023 from the first halfband stage fall on
   receive tones 1,025 to 1,151 (design review R15). This is open with the
   owner of the requirements.
-* The placed count (66,013) is well above the estimate of about 34,000.
+* The placed count (65,940 in r12) is well above the estimate of about 34,000.
   The engine's complex multiplier, the FIR and the interpolator are the
   largest parts. The planned count is 68,000, and the sign-off size check
   passes.
-* Three mutants survive in r10, as in r08: u_counters.elapsed_load[1] stuck at 1
+* Three mutants survive in r12, as in r08 and r10: u_counters.elapsed_load[1] stuck at 1
   (a flag of a 32-bit latency counter that needs 2^32 cycles), the
   counters' sampling phase, which changes no value that the
   specification fixes, and u_lms.c_valid_q stuck at 1 on product_low_q,
