@@ -24,8 +24,8 @@ set figures $reports_dir/eco_figures.txt
 if {$round eq "setup_check"} {
     load_database $flow_dir/eco.odb
     set ::clock_tree_built 1
-    read_flow_constraints
     read_spef $flow_dir/eco_slow.spef
+    read_flow_constraints
     puts [format "eco setup check: %.4f" [sta::worst_slack -max]]
     exit 0
 }
@@ -34,20 +34,21 @@ set hold_rounds {hold hold_shift}
 set source [expr {$round in $hold_rounds ? "eco" : "route"}]
 load_database $flow_dir/$source.odb
 
-# Port budgets count from the mean arrival of the built trees. The second
-# hold round reads the shift mode's own constraints, since the flow's
-# constraints hold the functional budgets of the ports: in r10 an AXI
-# input missed hold in shift mode at fast by 0.0005 ns after the
-# functional hold round had passed.
+# Port budgets count from the clock arrivals of the built trees, which the
+# constraints read when they are loaded, so the parasitics come first. In
+# r12 the constraints came first: the shift-mode hold round then counted
+# the input budget of s_axi_wdata[30] from 1.053 ns instead of sign-off's
+# 0.947 ns at fast, read +0.050 ns where sign-off reads -0.039 ns, and
+# passed the database on. The second hold round reads the shift mode's own
+# constraints, since the flow's constraints hold the functional budgets.
+foreach corner $flow_corners {
+    read_spef -corner $corner $flow_dir/${source}_$corner.spef
+}
 set ::clock_tree_built 1
 if {$round eq "hold_shift"} {
     read_sdc constraints/dmt_ec_shift.sdc
 } else {
     read_flow_constraints
-}
-
-foreach corner $flow_corners {
-    read_spef -corner $corner $flow_dir/${source}_$corner.spef
 }
 
 if {$round eq "setup"} {

@@ -118,10 +118,13 @@ Causes of what is open:
   and two more endpoints (0.064 ns in all). The capture register hangs on
   leaf_trunk_16, a far leaf trunk of clk_half, at 1.380 ns, while the
   input budget counts from 0.947 ns. The ECO's shift-mode hold round
-  read +0.050 ns at fast on the same database and passed it on; why its
-  figure differs from sign-off's was not found. One suspect: the ECO
-  reads the constraints before the parasitics, so that the port budgets
-  may count from clock arrivals without wires.
+  read +0.050 ns at fast on the same database and passed it on. After
+  the run, one session on r12's eco.odb at fast alone read the shift
+  constraints before the parasitics (as the ECO does) and found +0.050 ns
+  with the input budget at 1.053 ns; with the parasitics first, as
+  sign-off reads them, it found -0.039 ns with the budget at 0.947 ns.
+  The port budgets count from the clock arrivals present when the
+  constraints are read.
 * Electrical: _172310_/Y (sg13g2_a22oi_1 at x = 2,235 um, y = 280 um)
   drives _172321_/A1 181 um above it through 1,769 um of wire that goes
   round u_repl2; 3.324 ns against 2.507 ns. The ECO's hold round started

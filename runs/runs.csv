@@ -60,3 +60,4 @@ r11-tree-a,eco,,,,0.055,0.000,0.015,,0,3.777
 r11-clock-trials,route,,,,-0.187,-0.317,-0.195,,0,3.777
 r12-release,eco,65940,9533,52.3,0.039,0.000,0.050,,0,3.777
 r12-release,signoff,65940,,52.3,0.039,,-0.039,,0,3.777
+r12a-shift-hold,eco,,,,0.039,0.000,0.050,,0,3.777

@@ -177,9 +177,11 @@ build folder. Runs are pinned to 8 threads.
   (r12, s_axi_wdata[30] to host_wdata[30]). The capture register hangs on
   a far leaf trunk of clk_half at 1.380 ns, while the input budget counts
   from 0.947 ns. The ECO's shift-mode hold round read +0.050 ns on the
-  same database and passed it on; the cause of that disagreement was not
-  found (one suspect: the ECO reads its constraints before the
-  parasitics).
+  same database and passed it on, because it read the constraints before
+  the parasitics, and the port budgets then counted from clock arrivals
+  without wires (1.053 ns). Read in sign-off's order on r12's database,
+  the same session reads -0.039 ns. The ECO now reads the parasitics
+  first (after the release commit; trial in `runs/r12a-shift-hold.rst`).
 * Nets that go round an SRAM. The SRAMs block the clock and signal
   layers, and neither the placement estimates nor the tree builder see
   the detour. In r12 a signal net routed 1,769 um for 181 um (three pins
