@@ -66,7 +66,7 @@ results.
 | Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl pass | r12, sign-off | met |
 | Power on the workload | recorded | 60.9 mW (r10: 61.1 mW) | r12, sign-off | recorded |
 | Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.002 ns, slow and fast, func and shift; abstract check pass | r12, `make views-check` | met |
-| CI on a clean checkout, empty HOME | about 20 minutes | 947 s (`.ci/run` at `8a4c6f9` on a clean clone with an empty HOME; 862 s at `5dc30a9`) | CI measurement | met |
+| CI on a clean checkout, empty HOME | about 20 minutes | 1,016 s (`.ci/run` at `bdc37ce` on a clean clone with an empty HOME, at low priority beside a flow run; 947 s at `8a4c6f9`) | CI measurement | met |
 
 Of the project's own scripts in r12, the four-state check, the scan shift
 of all 8 chains, the clock report, the floorplan figures and
