@@ -110,7 +110,7 @@ $(FLOW_DIR)/route.odb $(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef &:
 
 # The ECO round repairs the routed database and finish fills and streams
 # its result, so the sign-off files always hold the repaired design.
-$(STAMPS)/eco.sha256: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef flow/eco.tcl flow/report.tcl $(SETUP) $(FLOW_SDC) FORCE
+$(STAMPS)/eco.sha256: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef flow/eco.tcl flow/report.tcl $(SETUP) $(FLOW_SDC) $(MODE_SDC) FORCE
 	@$(STAMP)
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sha256
 	$(call run_openroad,flow/eco.tcl,eco)

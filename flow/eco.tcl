@@ -18,20 +18,31 @@ if {[info exists ::env(ECO_ROUND)]} {
 set figures $reports_dir/eco_figures.txt
 
 # ----------------------------------------------------------------------------
-# Setup figure at the slow corner alone, for the hold round's judgement
+# Worst slack of one corner and mode alone, for the later rounds' judgement
 # ----------------------------------------------------------------------------
 
-if {$round eq "setup_check"} {
+if {$round eq "check"} {
     load_database $flow_dir/eco.odb
+    read_spef $flow_dir/eco_$flow_corners.spef
     set ::clock_tree_built 1
-    read_spef $flow_dir/eco_slow.spef
-    read_flow_constraints
-    puts [format "eco setup check: %.4f" [sta::worst_slack -max]]
+    if {[info exists ::env(ECO_CHECK_MODE)] && $::env(ECO_CHECK_MODE) eq "shift"} {
+        read_sdc constraints/dmt_ec_shift.sdc
+    } else {
+        read_flow_constraints
+    }
+    puts [format "eco check: setup %.4f hold %.4f" [sta::worst_slack -max] [sta::worst_slack -min]]
     exit 0
 }
 
+# The setup round starts from the routed database. The mend rounds repair
+# what the reroutes left: slew and load misses on rerouted nets, clock pins
+# behind a tree net that was rerouted round an SRAM, and antenna nets that
+# diodes do not mend. The first comes after the setup round, whose reroute
+# touches the most nets, and the second after the hold rounds.
 set hold_rounds {hold hold_shift}
-set source [expr {$round in $hold_rounds ? "eco" : "route"}]
+set mend_rounds {mend mend_final}
+set later_rounds [concat $hold_rounds $mend_rounds]
+set source [expr {$round in $later_rounds ? "eco" : "route"}]
 load_database $flow_dir/$source.odb
 
 # Port budgets count from the clock arrivals of the built trees, which the
@@ -262,6 +273,89 @@ proc clock_window_met {} {
     expr {[tcl::mathop::+ {*}$misses] == 0}
 }
 
+# Worst setup and hold slack of eco.odb at one corner in one mode, read in
+# a session of its own
+proc corner_check {corner mode log} {
+    exec env ECO_ROUND=check FLOW_CORNER=$corner ECO_CHECK_MODE=$mode \
+        openroad -no_init -exit [info script] > $::flow_dir/logs/$log.log 2>@1
+    set handle [open $::flow_dir/logs/$log.log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {eco check: setup (-?[0-9.]+) hold (-?[0-9.]+)} $text -> setup hold]} {
+        error "no slack figures in $::flow_dir/logs/$log.log"
+    }
+    return [list $setup $hold]
+}
+
+proc slow_setup {log} {
+    lindex [corner_check slow func $log] 0
+}
+
+# The judged figures of a later round: setup at slow, hold at fast in both
+# modes
+proc round_figures {log} {
+    list [lindex [corner_check slow func ${log}_slow] 0] \
+         [lindex [corner_check fast func ${log}_fast] 1] \
+         [lindex [corner_check fast shift ${log}_fast_shift] 1]
+}
+
+proc run_later_rounds {} {
+    foreach {round corner} {mend slow hold fast hold_shift fast mend_final slow} {
+        if {[catch {exec env ECO_ROUND=$round FLOW_CORNER=$corner openroad -no_init -exit [info script] \
+                > $::flow_dir/logs/eco_$round.log 2>@1}]} {
+            error "ECO $round round stopped, see $::flow_dir/logs/eco_$round.log"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Mend targets
+# ----------------------------------------------------------------------------
+
+# Sign-off judges clock pin slew at the typical corner against 150 ps. The
+# mend rounds read the slow corner, where the pins that sign-off failed in
+# r12 read 0.228 ns (182 ps at typical, u_fir.operand_coef[19]) and the
+# next two 0.199 ns (under 150 ps at typical). A register or SRAM clock
+# pin over clock_pin_slew at slow gets a buffer beside it.
+set clock_pin_slew 0.18
+
+proc slow_clock_pins {} {
+    set pins {}
+    foreach clock [all_clocks] {
+        foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $::clock_pin_slew} {
+                dict set pins [get_full_name $pin] $slew
+            }
+        }
+    }
+    return $pins
+}
+
+# Nets that break the antenna rule, with their violating gate pins, from a
+# check_antennas report
+proc antenna_pins {report} {
+    set pins {}
+    if {![file exists $report]} {
+        return $pins
+    }
+    set handle [open $report]
+    set net ""
+    set pin ""
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""} {
+            if {![dict exists $pins $net] || $pin ni [dict get $pins $net]} {
+                dict lappend pins $net $pin
+            }
+        }
+    }
+    close $handle
+    return $pins
+}
+
 # ----------------------------------------------------------------------------
 # Pass through
 # ----------------------------------------------------------------------------
@@ -276,24 +370,24 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "ECO %s round: setup %.3f ns, hold %.3f ns, %d slew and load misses" \
     $round $setup_worst $hold_worst $electrical]
 
-proc slow_setup {log} {
-    exec env ECO_ROUND=setup_check FLOW_CORNER=slow openroad -no_init -exit [info script] \
-        > $::flow_dir/logs/$log.log 2>@1
-    set handle [open $::flow_dir/logs/$log.log]
-    set text [read $handle]
-    close $handle
-    if {![regexp {eco setup check: (-?[0-9.]+)} $text -> slack]} {
-        error "no setup figure in $::flow_dir/logs/$log.log"
+if {$round in $mend_rounds} {
+    set_case_analysis 0 [get_ports scan_mode]
+    set clock_pins [slow_clock_pins]
+    unset_case_analysis [get_ports scan_mode]
+    set antenna_report $reports_dir/eco_antenna_${round}_before.rpt
+    check_antennas -report_file $antenna_report
+    set antenna_targets [antenna_pins $antenna_report]
+    set mend_before [list $electrical [dict size $clock_pins] [dict size $antenna_targets]]
+    puts [format "ECO %s round: %d slew and load misses, %d clock pins over %.3f ns, %d antenna nets" \
+        $round {*}[lrange $mend_before 0 1] $clock_pin_slew [lindex $mend_before 2]]
+    dict for {pin slew} $clock_pins {
+        puts [format "ECO: clock pin %s at %.3f ns" $pin $slew]
     }
-    return $slack
-}
-
-proc run_hold_round {} {
-    foreach round $::hold_rounds {
-        if {[catch {exec env ECO_ROUND=$round FLOW_CORNER=fast openroad -no_init -exit [info script] \
-                > $::flow_dir/logs/eco_$round.log 2>@1}]} {
-            error "ECO $round round stopped, see $::flow_dir/logs/eco_$round.log"
-        }
+    if {[tcl::mathop::+ {*}$mend_before] == 0} {
+        set handle [open $figures a]
+        puts $handle "$round round passed on: no slew, load, clock pin slew or antenna miss"
+        close $handle
+        exit 0
     }
 }
 
@@ -306,7 +400,7 @@ if {$round eq "setup" && $setup_worst >= 0.0 && $electrical == 0 && [clock_windo
     set handle [open $figures a]
     puts $handle "setup round passed on: no setup or electrical violator"
     close $handle
-    run_hold_round
+    run_later_rounds
     exit 0
 }
 if {$round in $hold_rounds && $hold_worst >= 0.0} {
@@ -316,14 +410,19 @@ if {$round in $hold_rounds && $hold_worst >= 0.0} {
     exit 0
 }
 
-# A hold round can be undone back to the result of the round before it
-if {$round in $hold_rounds} {
-    set kept [dict get {hold eco_setup hold_shift eco_hold} $round]
+# A later round can be undone back to the database that it started from
+if {$round in $later_rounds} {
+    set kept eco_before_$round
     file copy -force $flow_dir/eco.odb $flow_dir/$kept.odb
     foreach corner {slow fast} {
         file copy -force $flow_dir/eco_$corner.spef $flow_dir/${kept}_$corner.spef
     }
-    set setup_before [slow_setup eco_setup_check_before]
+}
+if {$round in $hold_rounds} {
+    set setup_before [slow_setup eco_${round}_check_before]
+}
+if {$round in $mend_rounds} {
+    set figures_before [round_figures eco_${round}_check_before]
 }
 
 # ----------------------------------------------------------------------------
@@ -441,6 +540,142 @@ proc delay_late_captures {} {
     puts "ECO: $count capture clock delay buffers"
 }
 
+# Location of an instance terminal in microns
+proc iterm_location {iterm} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+proc iterm_of_pin {name} {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    $inst findITerm [get_property $pin lib_pin_name]
+}
+
+# Pins over a slew or load limit at the routed parasitics, from OpenSTA's
+# own report of the violators
+proc electrical_pins {} {
+    set path $::reports_dir/eco_electrical.txt
+    sta::redirect_file_begin $path
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    sta::redirect_file_end
+    set handle [open $path]
+    set pins {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $handle
+    return [lsort -unique $pins]
+}
+
+# repair_design in an ECO session times the nets that it may change with
+# wire load models (EST-0027), so it does not see a net that the reroute
+# led round an SRAM: in the trial of the mend round on r12's result,
+# _086203_ (1,769 um for 181 um, 3.32 ns of slew at slow behind an
+# sg13g2_a22oi_1) passed it unchanged. Each net with a pin over its limit
+# at the routed parasitics gets a strong buffer at its driver, which then
+# drives only the buffer's input.
+proc buffer_electrical_nets {} {
+    set nets {}
+    foreach pin [electrical_pins] {
+        set net [get_nets -quiet -of_objects [get_pins $pin]]
+        if {$net ne ""} {
+            dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
+        }
+    }
+    set count 0
+    dict for {name net} $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            puts "ECO: net $name over its limit has no driving cell, left alone"
+            continue
+        }
+        set buffer eco_electrical_$count
+        insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [iterm_location $driver] \
+            -buffer_name $buffer -net_name $buffer
+        puts "ECO: net $name driven through $buffer from [[$driver getInst] getName]"
+        incr count
+    }
+    puts "ECO: $count nets over a slew or load limit buffered at their driver"
+}
+
+# A clock pin whose net was routed round an SRAM gets a buffer beside it,
+# so that the long wire ends at the buffer's input and the pin sees the
+# buffer's own edge. In r12 u_fir.operand_coef[19] hung 215 um from its
+# sg13g2_buf_16 across u_repl1 on a net routed 1,317 um round it, and read
+# 182 ps at typical.
+proc buffer_clock_pins {pins} {
+    set count 0
+    dict for {name slew} $pins {
+        set iterm [iterm_of_pin $name]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set buffer eco_clock_pin_$count
+        insert_buffer -net [$net getName] -load_pins [get_pins $name] -buffer_cell sg13g2_buf_4 \
+            -location [iterm_location $iterm] -buffer_name $buffer -net_name $buffer
+        puts [format "ECO: clock pin %s (%.3f ns) now behind %s, slew %.3f ns" \
+            $name $slew $buffer [get_property [get_pins $name] slew_max]]
+        incr count
+    }
+    puts "ECO: $count clock pins buffered"
+}
+
+# Antenna diodes do not mend a gate at the end of a long run of Metal2:
+# in r12 _072790_ ran about 300 um along the west edge of the west SRAM
+# column, and _157261_/B1 kept a ratio of 214 against 200 with 12 diodes
+# on the net after four rounds of repair_antennas. A buffer halfway
+# between the driver and the violating gates cuts the run in two, and
+# each gate then sees about half the metal.
+proc split_antenna_nets {targets} {
+    set count 0
+    dict for {net_name pin_names} $targets {
+        set net [[ord::get_db_block] findNet $net_name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set loads {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach name $pin_names {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            lappend loads $pin
+            lassign [iterm_location [iterm_of_pin $name]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        if {$loads eq ""} {
+            continue
+        }
+        lassign [iterm_location $driver] driver_x driver_y
+        set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+        set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+        set buffer eco_antenna_split_$count
+        insert_buffer -net $net_name -load_pins $loads -buffer_cell sg13g2_buf_2 \
+            -location [list $x $y] -buffer_name $buffer -net_name $buffer
+        puts [format "ECO: antenna net %s split by %s at (%.1f, %.1f) before %s" \
+            $net_name $buffer $x $y [join $pin_names " "]]
+        incr count
+    }
+    puts "ECO: $count antenna nets split"
+}
+
 # Cell, master and place of every instance before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -464,6 +699,11 @@ if {$round eq "setup"} {
         repair_timing -setup -repair_tns 100 {*}$repair_options
         delay_late_captures
     }
+} elseif {$round in $mend_rounds} {
+    buffer_electrical_nets
+    repair_design -slew_margin 10 -cap_margin 10
+    buffer_clock_pins $clock_pins
+    split_antenna_nets $antenna_targets
 } else {
     repair_timing -hold -hold_margin 0.05 {*}$repair_options
 }
@@ -566,6 +806,17 @@ set hold_after  [sta::worst_slack -min]
 set handle [open $figures a]
 if {$round eq "setup"} {
     write_corner_figures after_setup $figures
+} elseif {$round in $mend_rounds} {
+    set_case_analysis 0 [get_ports scan_mode]
+    set clock_pins_after [slow_clock_pins]
+    unset_case_analysis [get_ports scan_mode]
+    dict for {pin slew} $clock_pins_after {
+        puts [format "ECO: clock pin %s at %.3f ns after the round" $pin $slew]
+    }
+    set mend_after [list \
+        [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
+        [dict size $clock_pins_after] $antenna_nets]
+    puts $handle [format "%-24s %s" mend_misses_$round [join $mend_after /]]
 } else {
     puts $handle [format "%-14s %-6s %-6s wns %8.3f  tns %10.3f" after_$round fast hold \
         $hold_after [sta::total_negative_slack -min]]
@@ -589,6 +840,23 @@ if {$round eq "setup"} {
     set undo [expr {$setup_after < min($setup_worst, 0.0)}]
     set kept route
     set summary [format "setup %.3f to %.3f ns" $setup_worst $setup_after]
+} elseif {$round in $mend_rounds} {
+    # Undone if it leaves as many misses as it found, or costs setup at
+    # slow. The last round is undone as well if it costs hold at fast in
+    # either mode; the first one is followed by the hold rounds, which
+    # repair what its clock pin buffers cost. In the trial of the round on
+    # r12's result, the buffers took 1.5 ps of hold from a shift-mode
+    # endpoint.
+    set figures_after [round_figures eco_${round}_check_after]
+    set undo [expr {[tcl::mathop::+ {*}$mend_after] >= [tcl::mathop::+ {*}$mend_before]}]
+    set judged [expr {$round eq "mend_final" ? 3 : 1}]
+    foreach before_figure [lrange $figures_before 0 $judged-1] after_figure [lrange $figures_after 0 $judged-1] {
+        if {$after_figure < min($before_figure, 0.0)} {
+            set undo 1
+        }
+    }
+    set summary [format "misses (slew and load, clock pins, antenna nets) %s to %s; slow setup, fast hold func and shift %s to %s ns" \
+        [join $mend_before /] [join $mend_after /] [join $figures_before /] [join $figures_after /]]
 } else {
     set setup_after [slow_setup eco_setup_check_after]
     set undo [expr {$hold_after < $hold_worst || $setup_after < min($setup_before, 0.0)}]
@@ -598,6 +866,8 @@ if {$round eq "setup"} {
 
 set handle [open $figures a]
 if {$undo} {
+    # The undone result is kept for reading
+    file copy -force $flow_dir/eco.odb $flow_dir/eco_undone_$round.odb
     file copy -force $flow_dir/$kept.odb $flow_dir/eco.odb
     foreach corner {slow fast} {
         file copy -force $flow_dir/${kept}_$corner.spef $flow_dir/eco_$corner.spef
@@ -613,5 +883,5 @@ if {$undo} {
 close $handle
 
 if {$round eq "setup"} {
-    run_hold_round
+    run_later_rounds
 }
