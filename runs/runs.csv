@@ -62,3 +62,5 @@ r12-release,eco,65940,9533,52.3,0.039,0.000,0.050,,0,3.777
 r12-release,signoff,65940,,52.3,0.039,,-0.039,,0,3.777
 r12a-shift-hold,eco,,,,0.039,0.000,0.050,,0,3.777
 r12b-mend-round,eco,,,,0.038,0.000,-0.036,,0,3.777
+r13-release,eco,65963,9546,52.3,0.038,0.000,0.051,,0,3.777
+r13-release,signoff,65963,,52.3,0.038,,0.051,,0,3.777

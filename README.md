@@ -10,34 +10,27 @@ together with a 16-tap correction FIR on the transmit tap, from the receive
 samples. It runs at 141.312 MHz (clk_core) with the on-block clocks clk_half
 and clk_qtr, holds ten 256x64 single-port SRAMs and has AXI4-Lite registers.
 
-**The block is not signed off.** Release 1.1 is run r12 at commit
-`9f55bf6` (`runs/r12-release.rst`), built from a clean checkout with an
-empty build folder. `make signoff SIGNOFF_FLAGS=--record` printed
-`SIGNOFF FAIL dmt_ec (not signed off): 25 passed; failed: antenna, slack, clocks; open: electrical`.
-Setup, the port skew of clk_core, the SRAM input slews and the own clock
-report are met. Hold misses by 0.039 ns on three shift-mode input paths
-at fast, three pins of one net miss the slew limit at slow, one clock pin
-has 182 ps of slew at typical, and one net breaks the antenna rule (a
-ratio of 214 against 200). All four sit on nets that go round an SRAM.
-These stand in `signoff/pending`, and the table below gives the figures.
-The release commit still held the pending rows of r10 for setup and port
-skew, under which nothing fails any more, so `slack` and `clocks` also
-failed on those rows; the recording commit removes them.
-`signoff run --release` on the same build then printed
-`SIGNOFF FAIL dmt_ec (not signed off): 26 passed; failed: antenna, slack, clocks, electrical`,
-with its record check at 21 of 21.
-Release 1.1 was first named for run r08 and then for run r10 at commit
-`3bbdb32` (`runs/r10-release.rst`); r12 replaces both. Release 1.0 is run
-r06 at commit `926d19a` (`runs/r06-release.rst`). `signoff` is the tool
-that signs the block off, and only SIGNOFF PASS counts as signed off.
+**The block is signed off.** Release 1.1 is run r13 at commit `4c98834`
+(`runs/r13-release.rst`), built from a clean checkout with an empty build
+folder. `make signoff SIGNOFF_FLAGS=--record` printed
+`SIGNOFF PASS dmt_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`,
+the project's own scripts all passed, and `signoff run --release` on the
+same build then printed
+`SIGNOFF PASS dmt_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
+with its record check at 21 of 21. `make views-check` passed on the same
+build. `signoff/pending` is empty. Release 1.1 was first named for runs
+r08, r10 and r12, none of which passed (`runs/r10-release.rst`,
+`runs/r12-release.rst`); r13 replaces them. Release 1.0 is run r06 at
+commit `926d19a` (`runs/r06-release.rst`). `signoff` is the tool that
+signs the block off, and only SIGNOFF PASS counts as signed off.
 
-![Layout of run r12](runs/layout.png)
+![Layout of run r13](runs/layout.png)
 
-![Clock nets of run r12](runs/clock_tree.png)
+![Clock nets of run r13](runs/clock_tree.png)
 
 ## Targets and measured results
 
-The figures come from run r12 at commit `9f55bf6` unless the run column
+The figures come from run r13 at commit `4c98834` unless the run column
 says otherwise. Times are at the slow corner (1.08 V, 125 C) with 5% OCV
 unless marked.
 
@@ -46,36 +39,34 @@ results.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | +0.039 ns (r10: −0.011 ns) | r12, sign-off | met |
-| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | −0.039 ns in shift at fast on 3 endpoints (s_axi_wdata[30] to host_wdata[30]); met in func at every corner | r12, sign-off | missed |
-| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | at most 2.73 ns at slow and 1.23 ns at fast (own script) | r12, `clock_report.tcl` | met |
-| Skew within each domain and per crossing | 0.6 ns | slow: clk_core 0.587, clk_half 0.569, clk_qtr 0.087 ns, crossings 0.090 to 0.532 ns; fast: 0.08 to 0.32 ns (own script) | r12, `clock_report.tcl` | met |
-| Clock pin slew at the typical corner | 150 ps | 182.16 ps on 1 of 6,938 pins (u_fir.operand_coef[19]/CLK) | r12, sign-off | missed |
-| Port registers near the mean clock arrival, func and shift | sign-off clocks rule, 0.5 ns | met for every clock (r10: clk_core 0.536 ns) | r12, sign-off | met |
-| Static IR drop per rail | 2.5% | pass | r12, sign-off | met |
-| Die area and outline aspect (locked goals) | 3,715,000 to 3,865,000 um2; 1.386 to 1.414 | 3,862,326 um2; 1.390 | r12, sign-off and `floorplan_figures.tcl` | met |
-| Utilization of the routed design | 52% within one point | 52.3% (49.7% at placement) | r12, `check_floorplan.py --routed` | met |
+| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | +0.038 ns (u_lms.d_q_q[1] to lms_wr_data[6]) | r13, sign-off | met |
+| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | +0.051 ns at fast in func and shift (r12: −0.039 ns in shift) | r13, sign-off | met |
+| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | at most 2.73 ns at slow and 1.22 ns at fast (own script) | r13, `clock_report.tcl` | met |
+| Skew within each domain and per crossing | 0.6 ns | slow: clk_core 0.588, clk_half 0.564, clk_qtr 0.087 ns, crossings 0.117 to 0.527 ns; fast: 0.08 to 0.32 ns (own script) | r13, `clock_report.tcl` | met |
+| Clock pin slew at the typical corner | 150 ps | 98.5 ps worst of 6,938 pins (r12: 182.16 ps on 1 pin) | r13, sign-off | met |
+| Port registers near the mean clock arrival, func and shift | sign-off clocks rule, 0.5 ns | met for every clock; clk_half 0.467 ns | r13, sign-off | met |
+| Static IR drop per rail | 2.5% | 0.14% VDD, 0.12% VSS | r13, sign-off | met |
+| Die area and outline aspect (locked goals) | 3,715,000 to 3,865,000 um2; 1.386 to 1.414 | 3,862,326 um2; 1.390 | r13, sign-off and `floorplan_figures.tcl` | met |
+| Utilization of the routed design | 52% within one point | 52.3% (49.7% at placement) | r13, `check_floorplan.py --routed` | met |
 | Replica every 35,328 core cycles (REPLICA_CYCLES) | 35,328 | 35,328 | bench workload | met |
 | Last tone to replica complete (REPLICA_LATENCY) | 12,000 | 7,835 | bench workload | met |
 | Receive sample to cleaned sample | 4 clk_qtr cycles | 3 | bench latency | met |
-| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,646 mapped without buffers and ties, 65,940 placed | r12, sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 3 pins of one net at slow, worst _172321_/A1 3.324 ns against 2.507 ns; no SRAM input and no load miss | r12, sign-off | missed |
-| Antenna | kit rule | 1 net, _072790_ on Metal2, ratio 214 against 200 | r12, sign-off | missed |
-| DRC, LVS, routing, parasitics | no marker | all pass | r12, sign-off | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants pass with three survivors (see Known weaknesses) | r12, sign-off | met |
-| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl pass | r12, sign-off | met |
-| Power on the workload | recorded | 60.9 mW (r10: 61.1 mW) | r12, sign-off | recorded |
-| Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.002 ns, slow and fast, func and shift; abstract check pass | r12, `make views-check` | met |
-| CI on a clean checkout, empty HOME | about 20 minutes | 1,016 s (`.ci/run` at `bdc37ce` on a clean clone with an empty HOME, at low priority beside a flow run; 947 s at `8a4c6f9`) | CI measurement | met |
+| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,643 mapped without buffers and ties, 65,963 placed | r13, sign-off | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew u_coef1.u_ram/A_DIN[12] 0.588 ns against 0.595 ns (r12: 3 pins at 3.324 ns) | r13, sign-off | met |
+| Antenna | kit rule | no net (r12: 1 net at ratio 214 against 200) | r13, sign-off | met |
+| DRC, LVS, routing, parasitics | no marker | all pass | r13, sign-off | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; 29 of 30 and 18 of 20 caught, three survivors (see Known weaknesses) | r13, sign-off | met |
+| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl pass | r13, sign-off | met |
+| Power on the workload | recorded | 60.88 mW (r12: 60.9 mW) | r13, sign-off | recorded |
+| Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.002 ns, slow and fast, func and shift; abstract check pass | r13, `make views-check` | met |
+| CI on a clean checkout, empty HOME | about 20 minutes | 892 s (`.ci/run` at `4c98834` on a clean clone with an empty HOME, at low priority beside the r13 ECO) | CI measurement | met |
 
-Of the project's own scripts in r12, the four-state check, the scan shift
+Of the project's own scripts in r13, the four-state check, the scan shift
 of all 8 chains, the clock report, the floorplan figures and
 check_floorplan passed.
 
-What is closed in release 1.1: setup, clock insertion and skew per domain
-and crossing, the port skew, the SRAM input slews, the outline and
-utilization goals and the functional hold at every corner. What is open:
-the items of `signoff/pending` and the Known weaknesses.
+Every target of the table is met in release 1.1. What stays open is
+listed under Known weaknesses.
 
 ## RTL freeze
 
@@ -173,47 +164,46 @@ build folder. Runs are pinned to 8 threads.
 
 ## Known weaknesses
 
-* Hold misses by 0.039 ns on three input paths in shift mode at fast
-  (r12, s_axi_wdata[30] to host_wdata[30]). The capture register hangs on
-  a far leaf trunk of clk_half at 1.380 ns, while the input budget counts
-  from 0.947 ns. The ECO's shift-mode hold round read +0.050 ns on the
-  same database and passed it on, because it read the constraints before
-  the parasitics, and the port budgets then counted from clock arrivals
-  without wires (1.053 ns). Read in sign-off's order on r12's database,
-  the same session reads -0.039 ns. The ECO now reads the parasitics
-  first (after the release commit; trial in `runs/r12a-shift-hold.rst`).
 * Nets that go round an SRAM. The SRAMs block the clock and signal
   layers, and neither the placement estimates nor the tree builder see
-  the detour. In r12 a signal net routed 1,769 um for 181 um (three pins
-  at 3.324 ns of slew against 2.507 ns), a clock leaf net 1,317 um
-  (182 ps of clock pin slew at typical), and 173 of 9,510 clock
-  connections cross an SRAM both ways. The ECO's hold round does not
-  repair slew after its reroute. One net also breaks the antenna rule
-  (ratio 214 against 200) after four repair rounds.
-* The routed clock spread. Balanced on the Metal4 clock wire model, the
-  routed arrivals still differ from the estimate by up to 0.24 ns on
-  single sinks (`runs/r11-clock-trials.rst`). The ECO's clock round
-  brings the routed sinks into a 0.45 ns window of late (derated)
-  arrivals; 27 sinks stayed late, behind nets that go round the SRAMs,
-  and clk_core's skew is 0.587 ns against 0.6 ns. The setup round is
+  the detour. The ECO's reroutes led nets round them (in r12 one signal
+  net 1,769 um for 181 um, one clock net 1,317 um), and r13 mends them
+  after the fact: the mend rounds buffer each net over a limit at its
+  driver, each clock pin over 0.18 ns of slew at slow beside the pin, and
+  split antenna nets that diodes do not mend (`runs/r12b-mend-round.rst`,
+  `runs/r13-release.rst`). The cause, placement and trees that do not
+  see the SRAMs, is not removed.
+* Little margin on two sign-off items: clk_core's routed skew is
+  0.588 ns against 0.6 ns, and the worst SRAM input slew 0.588 ns against
+  0.595 ns at slow. The 27 clock sinks that the ECO's clock round leaves
+  late sit behind clock nets that go round the SRAMs. The setup round is
   judged and undone as a whole, so a round that costs setup also loses
   its clock changes.
+* Global-route setup reads -1.823 ns before the route stage's own repair,
+  against -0.187 ns routed. On the netlist that goes to detailed routing
+  (after that repair and the reroute) the estimate reads -0.168 ns, with
+  lms_wr_data[9] among the worst endpoints in both; the figure before the
+  repair comes from weak cells on nets that the global router led round
+  the SRAMs (`runs/r13-release.rst`).
+* Only one build passed: r13. The mend rounds were tried on copies of
+  r12's result and then in r13; no second full build at another commit
+  was run.
 * Setup of the LMS update's carry chain into lms_wr_data[7] and [9] is met
   by delaying their capture clocks in the ECO (two sg13g2_buf_2, the
   second sized to sg13g2_buf_4), not in the logic: IHP has no larger
   o21ai, and sizing finds no move.
-* The ECO's hold round found no wire to remove on the nets that its
-  cells touched, in r10 and r12. The new buffers' nets carry none, but
+* The ECO's hold rounds found no wire to remove on the nets that their
+  cells touched, in r10, r12 and r13. The new buffers' nets carry none, but
   why the nets of the cells that legalization moved had none was not
   found. The reroute ended without a marker, and routing and LVS passed.
 * Images of tones 897 to 1,023 from the first halfband stage fall on
   receive tones 1,025 to 1,151 (design review R15). This is open with the
   owner of the requirements.
-* The placed count (65,940 in r12) is well above the estimate of about 34,000.
+* The placed count (65,963 in r13) is well above the estimate of about 34,000.
   The engine's complex multiplier, the FIR and the interpolator are the
   largest parts. The planned count is 68,000, and the sign-off size check
   passes.
-* Three mutants survive in r12, as in r08 and r10: u_counters.elapsed_load[1] stuck at 1
+* Three mutants survive in r13, as in r08, r10 and r12: u_counters.elapsed_load[1] stuck at 1
   (a flag of a 32-bit latency counter that needs 2^32 cycles), the
   counters' sampling phase, which changes no value that the
   specification fixes, and u_lms.c_valid_q stuck at 1 on product_low_q,
