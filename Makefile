@@ -257,6 +257,29 @@ xcheck:
 ci: model-test vectors-check check-scripts xcheck bench ci-flow early
 
 # ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+
+.PHONY: power-breakdown
+
+# Workload power by group and unit at the typical corner. The defaults take
+# the routed design with the typical SPEF and activity of the sign-off run.
+# An empty BREAKDOWN_SPEF estimates placement parasitics instead, as for a
+# clock tree database with the activity of its own netlist.
+SIGNOFF_OUT        := build/signoff/dmt_ec
+BREAKDOWN_ODB      ?= $(FLOW_DIR)/final.odb
+BREAKDOWN_SPEF     ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+BREAKDOWN_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+BREAKDOWN_REPORT   ?= $(REPORTS)/power_breakdown.txt
+
+BREAKDOWN_ENV = BREAKDOWN_ODB=$(BREAKDOWN_ODB) BREAKDOWN_SPEF=$(BREAKDOWN_SPEF) \
+                BREAKDOWN_ACTIVITY=$(BREAKDOWN_ACTIVITY) BREAKDOWN_REPORT=$(BREAKDOWN_REPORT)
+
+power-breakdown:
+	$(BREAKDOWN_ENV) $(call run_openroad,scripts/power_breakdown.tcl,power_breakdown)
+	@cat $(BREAKDOWN_REPORT)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -124,5 +124,16 @@ expect_failure store_registers_missing_netlist \
     env STORE_NETLIST=tests/cases/store_registers/absent.v \
     yosys -c scripts/store_registers.tcl
 
+# -----------------------------------------------------------------------------
+# Power breakdown
+# -----------------------------------------------------------------------------
+
+expect_failure power_breakdown_missing_database \
+    "BREAKDOWN_ODB names a missing or empty file" \
+    env BREAKDOWN_ODB="$work/absent.odb" BREAKDOWN_SPEF= \
+    BREAKDOWN_ACTIVITY=tests/cases/power_breakdown/absent.tcl \
+    BREAKDOWN_REPORT="$work/power_breakdown.txt" \
+    openroad -no_init -no_splash -exit scripts/power_breakdown.tcl
+
 echo "check_scripts: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
