@@ -190,6 +190,57 @@ The two modes are func and shift.
   the domain resets follow rst_n directly. scan_en is left free in the
   shift constraints, so that both shift and capture paths are timed.
 
+The skew limit of 0.6 ns applies to each functional tree, clk_core,
+clk_half and clk_qtr, and to the launch and capture trees of each crossing
+between them, in func mode, at the slow and fast corners. In shift mode the
+test clock drives the same three trees through the clock muxes. The skew
+that the timing summary gives for clk_test is the spread over every
+register of the block, from the earliest register of one tree to the latest
+of another, and it is larger than the skew of any functional tree or
+crossing (0.785 ns at the slow corner in release 1.1). It is not held to
+the 0.6 ns limit, because a shift path has the 40 ns test period for setup,
+and what the spread can break is hold. Hold in shift mode is signed off at
+the slow and fast corners, with the same 0.05 ns uncertainty as in func
+mode.
+
+2.6 Clock gates
+---------------
+
+Every clock gate is an ``ec_clock_gate`` (sg13g2_slgcp_1) with its test
+enable on scan_en. A gated register takes a rising edge only when its
+gate's enable or scan_en is 1 in the cycle that the edge ends. The gates,
+their enables, the registers behind them and the enable's duty on the
+sustained workload are listed below.
+
+==========================  ========  ==========================================  =========  ========
+Gate                        Clock     Enable                                      Registers  Duty
+==========================  ========  ==========================================  =========  ========
+u_fir.u_clock_gate          clk_core  a tap active, or the quiet count running    1,177      76.0%
+u_fft.u_clock_gate          clk_core  pass running, engine busy or pass start     2,071      16.8%
+u_ifft0/1.u_clock_gate      clk_core  store request or access in flight (a)       138 each   14.2%
+u_lms.u_pipe_gate           clk_core  any LMS pipeline stage valid, or reset      406        7.4%
+u_coef0/1.u_clock_gate      clk_core  store request or access in flight (a)       106 each   6.3%
+u_hist0.u_clock_gate        clk_core  store request or access in flight (a)       92         5.2%
+u_hist1.u_clock_gate        clk_core  store request or access in flight (a)       92         6.3%
+u_tone_intake.u_write_gate  clk_core  tone accepted, write stage valid, or reset  72         4.4%
+u_counters.u_event_gate     clk_core  an event count steps or clears              170        1.8%
+u_regs.u_config_gate        clk_half  host write executing or ending, or reset    273        1.7%
+u_repl0 to u_repl3 gates    clk_core  store request or access in flight (a)       136 each   0.8-1.2%
+u_counters.u_maxima_gate    clk_core  a clear, or a candidate in a sample cycle   64         <0.01%
+==========================  ========  ==========================================  =========  ========
+
+(a) The store's request, or the macro cycle or read data cycle of an
+earlier request (section 4). The macro is behind the same gate.
+
+The duty is the share of clock cycles in which the gate passes an edge,
+from the activity of the sustained workload on the netlist of run r14
+(clock tree stage). Register counts are those of that netlist. The store
+gates also clock their macro, whose A_CLK then sees an edge only in the
+cycles of a request, so a read gives it three edges and a write two. The
+request flags of each store and the event copies of the counters stay on
+the free clock, because they must clear or follow their inputs in every
+cycle.
+
 3. Word Formats and Arithmetic
 ==============================
 
@@ -375,7 +426,10 @@ clk_core cycle c is captured at the end of c, the macro is clocked at the
 end of c + 1, and the read data register is loaded at the end of c + 2,
 so the data is valid in cycle c + 3. The read data register holds its
 value until the next read. A_DLY is tied to 1, and the BIST inputs are
-tied off. A write has a bit mask (1 writes the bit).
+tied off. A write has a bit mask (1 writes the bit). The input registers,
+the macro and the read data register of each store are behind the store's
+clock gate (section 2.6), whose enable is the request or any access in
+flight. The request flags stay on the free clock.
 
 The stores and their word layouts are listed below.
 
@@ -612,10 +666,8 @@ drop limit is 2.5% of the supply on each rail.
 
 The design has full scan with 8 chains on scan_in[7:0] and scan_out[7:0].
 Each chain stays in one clock domain, the chains of a domain are balanced
-in length, and no chain ends on a synchronizer's first stage. Coarse clock
-gates are instantiated through ``ec_clock_gate`` (sg13g2_slgcp_1) for the
-replica engine, the LMS, the tone intake write side, the FIR and the
-register file write path. Their test enable is scan_en.
+in length, and no chain ends on a synchronizer's first stage. The clock
+gates of section 2.6 are open in shift through their test enable, scan_en.
 
 12. Unit Interfaces
 ===================
@@ -645,10 +697,10 @@ on purpose. Each ``ec_phase_copy`` instance registers it on
 12.2 Store wrapper
 ------------------
 
-``ec_sram`` has the ports clk, rst_n, req, write, addr[7:0], wdata[63:0],
-wmask[63:0] and rdata[63:0], with the timing of section 4. The owner of a
-store drives its request signals. Every requester takes read data from the
-store's rdata directly.
+``ec_sram`` has the ports clk, rst_n, scan_en, req, write, addr[7:0],
+wdata[63:0], wmask[63:0] and rdata[63:0], with the timing of section 4. The
+owner of a store drives its request signals. Every requester takes read
+data from the store's rdata directly.
 
 12.3 Unit signals
 -----------------

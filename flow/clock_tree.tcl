@@ -49,14 +49,22 @@ read_flow_constraints
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# Leaves of 8 registers within 60 um keep their pin slew under 150 ps at
+# typical with sg13g2_buf_4, which takes half the power of sg13g2_buf_8.
+# The trunks keep sg13g2_buf_8 and sg13g2_buf_16: with sg13g2_buf_4 and
+# sg13g2_buf_8 there, the engine's gated tree ended 0.5 ns later and its
+# last register at 3.08 ns.
 set clock_buffer    sg13g2_buf_16
+set tree_buffers    {sg13g2_buf_8 sg13g2_buf_16}
+set tree_root       sg13g2_buf_16
 set trunk_buffer    sg13g2_buf_8
 set trunk_spacing   450
 set padding_buffer  sg13g2_buf_2
-set sink_buffer     sg13g2_buf_8
+set sink_buffer     sg13g2_buf_4
 set cluster_size    8
 set cluster_spread  60
 set buffer_distance 300
+set gate_fanout     6
 
 # ----------------------------------------------------------------------------
 # Shared steps
@@ -276,13 +284,14 @@ foreach cell $root_cells {
 clock_tree_synthesis \
     -clk_nets [concat [list [$core_root_net getName] [$half_root_net getName] \
         [$qtr_root_net getName]] $gated_nets] \
-    -buf_list [list sg13g2_buf_8 $clock_buffer] \
-    -root_buf $clock_buffer \
+    -buf_list $tree_buffers \
+    -root_buf $tree_root \
     -sink_clustering_enable \
     -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_spread \
     -sink_clustering_buffer $sink_buffer \
     -distance_between_buffers $buffer_distance \
+    -dont_use_dummy_load \
     -apply_ndr none
 foreach cell $root_cells {
     $cell setPlacementStatus PLACED
@@ -349,9 +358,53 @@ dict for {domain sinks} $pinned_sinks {
 # Clock gates on the root nets
 # ----------------------------------------------------------------------------
 
+# A root net drives its tree and at most 7 gates or feeders, within the
+# Liberty fanout of 8. The store and counter gates brought the clk_core
+# root to 16 gates. The gates with the most registers stay on the root,
+# and the rest are split by position along the die, at most gate_fanout to
+# a feeder buffer beside the root buffer. A feeder adds one stage, which
+# the small store groups can take and the engine's tree cannot. A gate's
+# own trunk starts at its root or feeder.
+set roots_of_gates [dict create]
 dict for {gate parent} $gate_parent {
-    set root [expr {[$parent getName] eq [$half_root_net getName] ? "half" : "core"}]
-    [$gate findITerm CLK] connect [$block findNet [dict get $tree_nets $root]]
+    if {[$parent getName] eq [$half_root_net getName]} {
+        set root half
+    } elseif {[$parent getName] eq [$qtr_root_net getName]} {
+        set root qtr
+    } else {
+        set root core
+    }
+    dict lappend roots_of_gates $root $gate
+}
+dict for {root root_gates} $roots_of_gates {
+    set root_net [$block findNet [dict get $tree_nets $root]]
+    foreach gate $root_gates {
+        [$gate findITerm CLK] connect $root_net
+    }
+    if {[llength $root_gates] <= 7} {
+        continue
+    }
+    set parts 1
+    while {[llength $root_gates] - (7 - $parts) > $parts * $gate_fanout} {
+        incr parts
+    }
+    set by_size [lsort -command {apply {{a b} {
+        expr {[llength [tree_sinks [output_net $b]]] - [llength [tree_sinks [output_net $a]]]}
+    }}} $root_gates]
+    set fed [lrange $by_size [expr {7 - $parts}] end]
+    set ordered [lsort -command {apply {{a b} {
+        expr {[lindex [location_of [$a findITerm CLK]] 0] < [lindex [location_of [$b findITerm CLK]] 0] ? -1 : 1}
+    }}} $fed]
+    set part_size [expr {int(ceil([llength $ordered] / double($parts)))}]
+    set root_location [location_of [$root_net getFirstOutput]]
+    for {set part 0} {$part < $parts} {incr part} {
+        set members [lrange $ordered [expr {$part * $part_size}] [expr {($part + 1) * $part_size - 1}]]
+        set name ${root}_gate_feeder_$part
+        insert_buffer -net [$root_net getName] -load_pins [lmap gate $members {pin_of [$gate findITerm CLK]}] \
+            -buffer_cell $clock_buffer -buffer_name $name -net_name $name
+        move_driver [[[[lindex $members 0] findITerm CLK] getNet] getName] $name $root_location
+        puts "$name: [llength $members] gates"
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -411,6 +464,45 @@ foreach inst [concat $gates $macros] {
 # buffer, and 173 ps of pin slew at typical (u_lms.c_x_i_q[7]).
 set leaf_reach 300
 set leaf_count 0
+
+# The tree builder's buffer names end in the name of the net that the tree
+# serves
+proc tree_of {name} {
+    if {[regexp {^clkbuf_(?:leaf_)?(?:\d+_)+(?:_f_)?(.+)$} $name -> tree]} {
+        return $tree
+    }
+    return ""
+}
+
+# Inner buffers of one tree, which drive only tree buffers and have room
+# for one more load
+proc branch_buffers {tree} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {![string match clkbuf* [$inst getName]] || [tree_of [$inst getName]] ne $tree} {
+            continue
+        }
+        set net [output_net $inst]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads 0
+        set inner 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+                if {![is_tree_buffer [$iterm getInst]]} {
+                    set inner 0
+                }
+            }
+        }
+        if {$inner && $loads < 7} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
@@ -427,6 +519,10 @@ foreach net [$block getNets] {
         if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
             lappend far $iterm
         }
+    }
+    # A leaf buffer that also drives a trunk to far sinks keeps sg13g2_buf_8
+    if {[llength $far] > 0 && [[[$driver getInst] getMaster] getName] eq $sink_buffer} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster $trunk_buffer]
     }
     while {[llength $far] > 0} {
         lassign [location_of [lindex $far 0]] first_x first_y
@@ -450,6 +546,29 @@ foreach net [$block getNets] {
         }
         set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
                          [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        lassign $centre centre_x centre_y
+        # In r14 the tree builder put four AXI registers on a leaf 1,050 um
+        # away, and their trunk from it ended 0.58 ns after the clk_half
+        # mean, over the port rule's 0.5 ns. A group therefore hangs on the
+        # inner buffer of its tree that lies nearest to it, when that is
+        # nearer than its leaf.
+        set source_net $net
+        set best [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+        foreach candidate [branch_buffers [tree_of [[$driver getInst] getName]]] {
+            lassign [location_of [$candidate findITerm X]] x y
+            set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set source_net [output_net $candidate]
+            }
+        }
+        if {$source_net ne $net} {
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $source_net
+            }
+            puts "far leaf group $leaf_count: [llength $group] sinks moved to [$source_net getName]"
+        }
         build_trunk $group $centre leaf_trunk_$leaf_count 0
         incr leaf_count
     }
@@ -469,7 +588,8 @@ estimate_parasitics -placement
 proc group_loads {net_name} {
     set loads {}
     foreach iterm [[$::block findNet $net_name] getITerms] {
-        if {[$iterm isInputSignal] && ![string match *_trunk* [[$iterm getInst] getName]]} {
+        set name [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && ![string match *_trunk* $name] && ![string match *_gate_feeder_* $name]} {
             lappend loads $iterm
         }
     }
@@ -508,30 +628,39 @@ proc report_groups {title} {
 
 report_groups "Before balancing, slow corner, func mode (ns)"
 
-# The common target is the mean of the ungated clk_core tree, which holds
-# most registers. Every earlier group gets a chain of small buffers
-# between its root net and its subtree, one step short of the deficit and
-# measured again after each pass. The target is never raised, so an
-# overshoot stays one step. The latest group mean, the target before,
-# lifted the late tails of clk_half and clk_qtr past 3.0 ns. Groups later
-# than the target keep their delay, and the leaf pass below takes up what
-# remains.
-set tolerance  0.05
-set step_delay 0.12
+# Each group is delayed as a whole, by a chain of small buffers between its
+# root net and its subtree, until its earliest register reaches the middle
+# of the window below the latest register of the block, or its latest
+# register reaches that register. One chain costs a few buffers, where the
+# leaf pass below costs one buffer for each leaf that it delays. With the
+# mean of the clk_core tree as the target, the store gates left that tree
+# 0.9 ns ahead of the engine's, and the leaf pass padded 1,200 leaves.
+# Aimed at the bottom of the window, the store groups ended up to 0.2 ns
+# below it, since each chain stops one step short of its deficit and is
+# measured again after each pass.
+set tolerance    0.05
+set step_delay   0.12
+set leaf_window  0.40
 # Each pass is measured on legal positions. In r10 the padding chains were
 # measured where insert_buffer stacked them, and legalization then spread
 # the clock unit's branch from 2.52 to 2.77 ns.
 detailed_placement
 estimate_parasitics -placement
-set target [lindex [group_statistics [dict get $tree_nets core]] 2]
+set ceiling 0.0
+foreach group $groups {
+    set ceiling [expr {max($ceiling, [lindex [group_statistics $group] 1])}]
+}
+set target [expr {$ceiling - $leaf_window / 2.0}]
+puts [format "group balancing: latest register %.3f ns, earliest aimed at %.3f ns" $ceiling $target]
 for {set pass 0} {$pass < 8} {incr pass} {
-    set means {}
+    set bounds {}
     foreach group $groups {
-        dict set means $group [lindex [group_statistics $group] 2]
+        dict set bounds $group [group_statistics $group]
     }
     set changed 0
-    dict for {group mean} $means {
-        set deficit [expr {$target - $mean}]
+    dict for {group statistics} $bounds {
+        lassign $statistics low high
+        set deficit [expr {min($target - $low, $ceiling - $high)}]
         if {$deficit <= $tolerance} {
             continue
         }
@@ -578,7 +707,8 @@ for {set pass 0} {$pass < 8} {incr pass} {
 # the driver, which would delay its whole subtree. The window is kept
 # below the 0.6 ns limit with room for routing, which spread the r06
 # trees by up to 0.36 ns more than placement estimates showed.
-set leaf_window    0.40
+# A leaf pad drives up to 8 registers of a leaf, which sg13g2_buf_2 took to
+# 0.24 ns of pin slew at the slow corner
 set leaf_pad_buffer sg13g2_buf_4
 
 proc is_clock_sink {iterm} {

@@ -377,6 +377,7 @@ module dmt_ec
   ec_counters u_counters (
     .clk             (core_clock),
     .sys_core_rst_n  (sys_core_rst_n),
+    .scan_en         (scan_en),
     .phase           ({1'b0, counters_phase}),
     .counter_clear   (counter_clear),
     .miss_event      (miss_event),
@@ -659,113 +660,123 @@ module dmt_ec
   // The coefficient stores run on the system reset, because the host window
   // works while the datapath is in reset.
   ec_sram u_coef0 (
-    .clk   (core_clock),
-    .rst_n (sys_core_rst_n),
-    .req   (coef0_req),
-    .write (coef0_write),
-    .addr  (coef0_addr),
-    .wdata (coef0_wdata),
-    .wmask (coef0_wmask),
-    .rdata (coef0_rdata)
+    .clk     (core_clock),
+    .rst_n   (sys_core_rst_n),
+    .scan_en (scan_en),
+    .req     (coef0_req),
+    .write   (coef0_write),
+    .addr    (coef0_addr),
+    .wdata   (coef0_wdata),
+    .wmask   (coef0_wmask),
+    .rdata   (coef0_rdata)
   );
 
   ec_sram u_coef1 (
-    .clk   (core_clock),
-    .rst_n (sys_core_rst_n),
-    .req   (coef1_req),
-    .write (coef1_write),
-    .addr  (coef1_addr),
-    .wdata (coef1_wdata),
-    .wmask (coef1_wmask),
-    .rdata (coef1_rdata)
+    .clk     (core_clock),
+    .rst_n   (sys_core_rst_n),
+    .scan_en (scan_en),
+    .req     (coef1_req),
+    .write   (coef1_write),
+    .addr    (coef1_addr),
+    .wdata   (coef1_wdata),
+    .wmask   (coef1_wmask),
+    .rdata   (coef1_rdata)
   );
 
   ec_sram u_hist0 (
-    .clk   (core_clock),
-    .rst_n (dp_core_rst_n),
-    .req   (hist0_req),
-    .write (hist0_write),
-    .addr  (hist0_addr),
-    .wdata (hist0_wdata),
-    .wmask (hist0_wmask),
-    .rdata (hist0_rdata)
+    .clk     (core_clock),
+    .rst_n   (dp_core_rst_n),
+    .scan_en (scan_en),
+    .req     (hist0_req),
+    .write   (hist0_write),
+    .addr    (hist0_addr),
+    .wdata   (hist0_wdata),
+    .wmask   (hist0_wmask),
+    .rdata   (hist0_rdata)
   );
 
   ec_sram u_hist1 (
-    .clk   (core_clock),
-    .rst_n (dp_core_rst_n),
-    .req   (hist1_req),
-    .write (hist1_write),
-    .addr  (hist1_addr),
-    .wdata (hist1_wdata),
-    .wmask (hist1_wmask),
-    .rdata (hist1_rdata)
+    .clk     (core_clock),
+    .rst_n   (dp_core_rst_n),
+    .scan_en (scan_en),
+    .req     (hist1_req),
+    .write   (hist1_write),
+    .addr    (hist1_addr),
+    .wdata   (hist1_wdata),
+    .wmask   (hist1_wmask),
+    .rdata   (hist1_rdata)
   );
 
   ec_sram u_ifft0 (
-    .clk   (core_clock),
-    .rst_n (dp_core_rst_n),
-    .req   (ifft0_req),
-    .write (ifft0_write),
-    .addr  (ifft0_addr),
-    .wdata (ifft0_wdata),
-    .wmask (ifft0_wmask),
-    .rdata (ifft0_rdata)
+    .clk     (core_clock),
+    .rst_n   (dp_core_rst_n),
+    .scan_en (scan_en),
+    .req     (ifft0_req),
+    .write   (ifft0_write),
+    .addr    (ifft0_addr),
+    .wdata   (ifft0_wdata),
+    .wmask   (ifft0_wmask),
+    .rdata   (ifft0_rdata)
   );
 
   ec_sram u_ifft1 (
-    .clk   (core_clock),
-    .rst_n (dp_core_rst_n),
-    .req   (ifft1_req),
-    .write (ifft1_write),
-    .addr  (ifft1_addr),
-    .wdata (ifft1_wdata),
-    .wmask (ifft1_wmask),
-    .rdata (ifft1_rdata)
+    .clk     (core_clock),
+    .rst_n   (dp_core_rst_n),
+    .scan_en (scan_en),
+    .req     (ifft1_req),
+    .write   (ifft1_write),
+    .addr    (ifft1_addr),
+    .wdata   (ifft1_wdata),
+    .wmask   (ifft1_wmask),
+    .rdata   (ifft1_rdata)
   );
 
   ec_sram u_repl0 (
-    .clk   (core_clock),
-    .rst_n (dp_core_rst_n),
-    .req   (repl0_req),
-    .write (repl0_write),
-    .addr  (repl0_addr),
-    .wdata (repl0_wdata),
-    .wmask (repl0_wmask),
-    .rdata (repl0_rdata)
+    .clk     (core_clock),
+    .rst_n   (dp_core_rst_n),
+    .scan_en (scan_en),
+    .req     (repl0_req),
+    .write   (repl0_write),
+    .addr    (repl0_addr),
+    .wdata   (repl0_wdata),
+    .wmask   (repl0_wmask),
+    .rdata   (repl0_rdata)
   );
 
   ec_sram u_repl1 (
-    .clk   (core_clock),
-    .rst_n (dp_core_rst_n),
-    .req   (repl1_req),
-    .write (repl1_write),
-    .addr  (repl1_addr),
-    .wdata (repl1_wdata),
-    .wmask (repl1_wmask),
-    .rdata (repl1_rdata)
+    .clk     (core_clock),
+    .rst_n   (dp_core_rst_n),
+    .scan_en (scan_en),
+    .req     (repl1_req),
+    .write   (repl1_write),
+    .addr    (repl1_addr),
+    .wdata   (repl1_wdata),
+    .wmask   (repl1_wmask),
+    .rdata   (repl1_rdata)
   );
 
   ec_sram u_repl2 (
-    .clk   (core_clock),
-    .rst_n (dp_core_rst_n),
-    .req   (repl2_req),
-    .write (repl2_write),
-    .addr  (repl2_addr),
-    .wdata (repl2_wdata),
-    .wmask (repl2_wmask),
-    .rdata (repl2_rdata)
+    .clk     (core_clock),
+    .rst_n   (dp_core_rst_n),
+    .scan_en (scan_en),
+    .req     (repl2_req),
+    .write   (repl2_write),
+    .addr    (repl2_addr),
+    .wdata   (repl2_wdata),
+    .wmask   (repl2_wmask),
+    .rdata   (repl2_rdata)
   );
 
   ec_sram u_repl3 (
-    .clk   (core_clock),
-    .rst_n (dp_core_rst_n),
-    .req   (repl3_req),
-    .write (repl3_write),
-    .addr  (repl3_addr),
-    .wdata (repl3_wdata),
-    .wmask (repl3_wmask),
-    .rdata (repl3_rdata)
+    .clk     (core_clock),
+    .rst_n   (dp_core_rst_n),
+    .scan_en (scan_en),
+    .req     (repl3_req),
+    .write   (repl3_write),
+    .addr    (repl3_addr),
+    .wdata   (repl3_wdata),
+    .wmask   (repl3_wmask),
+    .rdata   (repl3_rdata)
   );
 
 endmodule

@@ -5,6 +5,7 @@
 module ec_counters (
   input  logic        clk,
   input  logic        sys_core_rst_n,
+  input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  phase,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -44,6 +45,8 @@ module ec_counters (
   logic [15:0]       event_high_q [EVENTS];
   logic [EVENTS-1:0] event_low_full_q;
   logic [EVENTS-1:0] event_high_full_q;
+  logic              event_active;
+  logic              event_clock;
 
   logic [15:0]       interval_low_q;
   logic [15:0]       interval_high_q;
@@ -67,6 +70,8 @@ module ec_counters (
   logic [31:0]       latency_sample;
   logic [31:0]       latency_held_q;
   logic [31:0]       latency_candidate;
+  logic              maxima_active;
+  logic              maxima_clock;
 
   // The register file reads every count directly, so a count changes only
   // at the end of phase 0 or 2. Each event is also registered for one cycle,
@@ -90,7 +95,24 @@ module ec_counters (
 
   always_ff @(posedge clk or negedge sys_core_rst_n) begin
     if (!sys_core_rst_n) begin
-      event_held_q      <= '0;
+      event_held_q <= '0;
+    end else begin
+      event_held_q <= event_in;
+    end
+  end
+
+  // Counts change only on an event or a clear
+  assign event_active = |(event_step | event_clear);
+
+  ec_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_active),
+    .test_enable (scan_en),
+    .gated_clock (event_clock)
+  );
+
+  always_ff @(posedge event_clock or negedge sys_core_rst_n) begin
+    if (!sys_core_rst_n) begin
       event_low_full_q  <= '0;
       event_high_full_q <= '0;
       for (int index = 0; index < EVENTS; index++) begin
@@ -98,7 +120,6 @@ module ec_counters (
         event_high_q[index] <= 16'd0;
       end
     end else begin
-      event_held_q <= event_in;
       for (int index = 0; index < EVENTS; index++) begin
         if (event_clear[index]) begin
           event_low_q[index]       <= 16'd0;
@@ -165,9 +186,15 @@ module ec_counters (
   always_ff @(posedge clk or negedge sys_core_rst_n) begin
     if (!sys_core_rst_n) begin
       interval_held_q <= 32'd0;
-      replica_cycles  <= 32'd0;
     end else begin
       interval_held_q <= interval_sample;
+    end
+  end
+
+  always_ff @(posedge maxima_clock or negedge sys_core_rst_n) begin
+    if (!sys_core_rst_n) begin
+      replica_cycles <= 32'd0;
+    end else begin
       if (clear[4]) begin
         replica_cycles <= 32'd0;
       end else if (sample && interval_candidate > replica_cycles) begin
@@ -225,12 +252,28 @@ module ec_counters (
   assign latency_sample    = (pass_done && armed_q[pass_tag]) ? elapsed_q[pass_tag] : 32'd0;
   assign latency_candidate = latency_sample | latency_held_q;
 
+  // A maximum can only rise while a candidate is held, or clear
+  assign maxima_active = clear[4] | clear[5] | (sample & (|interval_candidate | |latency_candidate));
+
+  ec_clock_gate u_maxima_gate (
+    .clk         (clk),
+    .enable      (maxima_active),
+    .test_enable (scan_en),
+    .gated_clock (maxima_clock)
+  );
+
   always_ff @(posedge clk or negedge sys_core_rst_n) begin
     if (!sys_core_rst_n) begin
-      latency_held_q  <= 32'd0;
-      replica_latency <= 32'd0;
+      latency_held_q <= 32'd0;
     end else begin
       latency_held_q <= latency_sample;
+    end
+  end
+
+  always_ff @(posedge maxima_clock or negedge sys_core_rst_n) begin
+    if (!sys_core_rst_n) begin
+      replica_latency <= 32'd0;
+    end else begin
       if (clear[5]) begin
         replica_latency <= 32'd0;
       end else if (sample && latency_candidate > replica_latency) begin

@@ -5,6 +5,7 @@
 module ec_sram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -20,6 +21,8 @@ module ec_sram (
   logic [63:0] wdata_q;
   logic [63:0] wmask_q;
   logic [63:0] macro_dout;
+  logic        store_active;
+  logic        store_clock;
 
   // Request capture
   always_ff @(posedge clk or negedge rst_n) begin
@@ -34,7 +37,20 @@ module ec_sram (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock gate: the request registers, the macro and the read data register
+  // take an edge only in a cycle that requests, accesses the macro or
+  // returns read data. The request flags stay on the free clock, so that
+  // they clear after a request.
+  assign store_active = req | write_q | read_q | read_pending_q;
+
+  ec_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (store_active),
+    .test_enable (scan_en),
+    .gated_clock (store_clock)
+  );
+
+  always_ff @(posedge store_clock) begin
     addr_q  <= addr;
     wdata_q <= wdata;
     wmask_q <= wmask;
@@ -42,7 +58,7 @@ module ec_sram (
 
   // Macro
   RM_IHPSG13_1P_256x64_c2_bm_bist u_ram (
-    .A_CLK       (clk),
+    .A_CLK       (store_clock),
     .A_MEN       (write_q | read_q),
     .A_WEN       (write_q),
     .A_REN       (read_q),
@@ -62,7 +78,7 @@ module ec_sram (
   );
 
   // Read data register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge store_clock) begin
     if (read_pending_q) begin
       rdata <= macro_dout;
     end
