@@ -575,6 +575,40 @@ foreach net [$block getNets] {
 }
 puts "far leaf groups: $leaf_count"
 
+# Tree buffers left without loads
+set dropped 0
+while 1 {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set net [output_net $inst]
+        set loads 0
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+        }
+        if {$loads == 0} {
+            lappend idle $inst $net
+        }
+    }
+    if {[llength $idle] == 0} {
+        break
+    }
+    foreach {inst net} $idle {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr dropped
+    }
+}
+puts "tree buffers left without loads and removed: $dropped"
+
 # ----------------------------------------------------------------------------
 # Latency balancing
 # ----------------------------------------------------------------------------
