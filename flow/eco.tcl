@@ -433,7 +433,8 @@ if {$round in $mend_rounds} {
 # beside the pin. Repair judged these nets at their driver, and in r10
 # u_coef1.u_ram/A_DIN[20] kept 0.84 ns against 0.595 ns at slow, at the
 # end of 340 um of wire around the control pins of band W1. The SRAM
-# Liberty limits its inputs to 0.5952 ns at the slow corner.
+# Liberty limits its inputs to 0.5952 ns at the slow corner, and a pin
+# over 80% of that gets a buffer, to leave it under 0.5 ns.
 set macro_input_slew 0.5952
 
 proc buffer_macro_inputs {} {
@@ -444,7 +445,7 @@ proc buffer_macro_inputs {} {
         }
         foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
             set slew [get_property $pin slew_max]
-            if {$slew eq "" || $slew < 0.9 * $::macro_input_slew} {
+            if {$slew eq "" || $slew < 0.8 * $::macro_input_slew} {
                 continue
             }
             set iterm [$inst findITerm [get_property $pin lib_pin_name]]
@@ -586,6 +587,10 @@ proc electrical_pins {} {
 proc buffer_electrical_nets {} {
     set nets {}
     foreach pin [electrical_pins] {
+        set cell [get_cells -quiet -of_objects [get_pins $pin]]
+        if {$cell ne "" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+            continue
+        }
         set net [get_nets -quiet -of_objects [get_pins $pin]]
         if {$net ne ""} {
             dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
@@ -695,11 +700,16 @@ if {$round eq "setup"} {
     # every path through them.
     repair_design -slew_margin 10 -cap_margin 10
     buffer_macro_inputs
-    if {$setup_worst < 0.0} {
-        repair_timing -setup -repair_tns 100 {*}$repair_options
-        delay_late_captures
-    }
+    # The clock pads can cost setup on a design that met it when routed:
+    # in r14 they took it from +0.072 to -0.145 ns, and the round was
+    # undone with its SRAM input buffers. Setup is therefore repaired
+    # after the pads in every case.
+    repair_timing -setup -repair_tns 100 {*}$repair_options
+    delay_late_captures
 } elseif {$round in $mend_rounds} {
+    # The SRAM inputs get their buffers here too, since the setup round
+    # that also places them may be undone
+    buffer_macro_inputs
     buffer_electrical_nets
     repair_design -slew_margin 10 -cap_margin 10
     buffer_clock_pins $clock_pins
