@@ -296,6 +296,50 @@ clock_tree_synthesis \
 foreach cell $root_cells {
     $cell setPlacementStatus PLACED
 }
+
+# The tree builder gave each store's small gated tree a single root buffer
+# for all its leaves, 17 to 33 of them, over the Liberty fanout of 8 that
+# sign-off also holds clock nets to (r14). A tree net with more than 8
+# loads is split by position into parts of at most split_fanout, each
+# behind a buffer at the part's centre. The one spare load is left for an
+# SRAM's leaf buffer.
+set split_fanout 7
+set split_count 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set ordered [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [location_of $iterm] 0]}]]
+    set parts [expr {int(ceil([llength $ordered] / double($split_fanout)))}]
+    set part_size [expr {int(ceil([llength $ordered] / double($parts)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set members [lmap entry [lrange $ordered [expr {$part * $part_size}] [expr {($part + 1) * $part_size - 1}]] {lindex $entry 0}]
+        set xs {}
+        set ys {}
+        foreach iterm $members {
+            lassign [location_of $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set name clock_split_$split_count
+        insert_buffer -net [$net getName] -load_pins [lmap iterm $members {pin_of $iterm}] \
+            -buffer_cell $trunk_buffer -buffer_name $name -net_name $name
+        move_driver [[[lindex $members 0] getNet] getName] $name \
+            [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        incr split_count
+    }
+}
+puts "tree nets split for fanout: $split_count buffers"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

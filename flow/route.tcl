@@ -15,6 +15,52 @@ set figures $reports_dir/route_figures.txt
 file delete $figures
 
 # ----------------------------------------------------------------------------
+# SRAM inputs shared across a macro
+# ----------------------------------------------------------------------------
+
+# A coefficient store's write-data register drives A_DIN[k] and
+# A_DIN[k+32], half a macro apart, since both halves of a word carry the
+# same coefficient. In r14 four such pins routed at 0.597 to 0.604 ns
+# against the macro's 0.595 ns at slow. Every macro pin of a net whose
+# macro pins lie more than pin_span apart gets a buffer beside it.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set pin_span 100.0
+set shared_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        dict lappend shared_nets [$net getName] [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+}
+set macro_buffers 0
+dict for {net_name entries} $shared_nets {
+    set xs [lmap entry $entries {lindex $entry 1}]
+    if {[llength $entries] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $pin_span} {
+        continue
+    }
+    foreach entry $entries {
+        lassign $entry pin x y
+        set name sram_input_$macro_buffers
+        insert_buffer -net $net_name -load_pins $pin -buffer_cell sg13g2_buf_4 \
+            -location [list $x $y] -buffer_name $name -net_name $name
+        incr macro_buffers
+    }
+}
+puts "SRAM input pins buffered beside the macro: $macro_buffers"
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
