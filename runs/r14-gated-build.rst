@@ -101,8 +101,9 @@ Commit ``7015f15`` lets the mend rounds place the SRAM input buffers too
 and has the setup round repair setup after its pads. A trial of the new
 mend round on r14's routed database buffered 76 SRAM inputs and was still
 undone, since its reroute cost the same 0.16 ns, so the build of that
-commit (r15) was stopped in its route stage. Commit ``d660671`` moves both repairs ahead
-of routing: the tree stage splits any tree net over 8 loads by position
-(50 buffers in a trial on r14's placement), and the route stage puts a
-buffer beside every SRAM input pin of a net whose macro pins lie more
-than 100 um apart (218 pins on r14's tree database). It is built as r16.
+commit (r15) was stopped in its route stage. Commit ``d660671`` moves both
+repairs ahead of routing: the tree stage splits any tree net over 8 loads
+by position (50 buffers in a trial on r14's placement), and the route stage
+puts a buffer beside every SRAM input pin of a net whose macro pins lie
+more than 100 um apart (218 pins on r14's tree database). It is built as
+r16.

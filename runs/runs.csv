@@ -64,7 +64,6 @@ r12a-shift-hold,eco,,,,0.039,0.000,0.050,,0,3.777
 r12b-mend-round,eco,,,,0.038,0.000,-0.036,,0,3.777
 r13-release,eco,65963,9546,52.3,0.038,0.000,0.051,,0,3.777
 r13-release,signoff,65963,,52.3,0.038,,0.051,,0,3.777
-r14a-tree-trial-c,clock_tree,,,,,,,,,3.777
 r14a-tree-trial-f,clock_tree,63782,8427,51.5,-0.021,-0.033,0.137,,,3.777
 r14-gated-build,place,60643,6794,49.7,-0.119,-0.219,-0.706,,,3.777
 r14-gated-build,clock_tree,63782,8427,51.5,-0.021,-0.033,0.137,,,3.777
