@@ -13,7 +13,10 @@ Findings R1 to R11 come from the review of the plan. Each is a failing
 case worked through the plan, with the fix taken into the specification and
 the test or run that covers it. Rows R12 onward were found later, while the
 specification was written, in a second reading of the plan, or in the
-routed runs and their sign-off.
+routed runs and their sign-off. R31 to R35 come from a reading of release
+1.1 ahead of the power work, R36 to R38 from an independent review of the
+clock gates that the power work added (spec 2.6), and R39 and R40 from the
+sign-off of r14.
 
 The findings are listed below.
 
@@ -146,6 +149,72 @@ R30   The flow's wire model came from the          serious   Layer, via and wire
       routed design read -2.43 ns.                           their estimate, so the flow
                                                              holds slew to 1.0 ns and repair
                                                              uses no sg13g2_buf_1.
+R31   The synthesized netlist holds 100,077        minor     None needed. The size check       sign-off size check; synthesis
+      cells, 51,431 of them buffers, and seemed              counts 48,264 cells without       trial in the r16 record
+      1.9% under the size ceiling of 102,000.                buffers and ties, and the
+                                                             floorplan removes every
+                                                             synthesized buffer (they come
+                                                             from the ABC script's buffer
+                                                             step). A netlist without them
+                                                             (48,278 cells) passed gate-level
+                                                             simulation but placed at -0.299
+                                                             ns against -0.119 ns, so it was
+                                                             not taken.
+R32   clk_core skew was 0.588 ns against 0.6 ns,   minor     Trees rebuilt with gated groups   clock report, sign-off
+      the worst SRAM input slew 0.588 ns against             balanced into a 0.4 ns window,    electrical and slack checks,
+      0.595 ns, and lms_wr_data met setup only               and SRAM input pins whose net     r14
+      through a later capture clock.                         spans the macro buffered before
+                                                             routing (spec 2.6, r14 record).
+                                                             The LMS update add was left in
+                                                             its stage, since r14 routed at
+                                                             +0.072 ns with no capture clock
+                                                             delay.
+R33   The timing summary gives clk_test 0.785 ns   minor     The limit applies to each         sign-off slack check in shift
+      of skew in shift mode, which reads as a                functional tree and crossing,     mode, slow and fast
+      miss of the 0.6 ns limit.                              and shift paths are covered by
+                                                             hold in shift mode at the slow
+                                                             and fast corners (spec 2.5).
+R34   The flow's wire model was fitted on r06,     minor     Fitted again on r14's routed      scripts/fit_wire_rc.py on the
+      before the phase copies and the retimed                database: layer capacitance       r14 database
+      ROM.                                                   moved -2.7 to +5.3% (Metal5
+                                                             +5.3%), resistance and vias
+                                                             under 0.6%, the signal wire
+                                                             values 1.0 and 2.1%. The file
+                                                             was kept, because only Metal5
+                                                             capacitance reached 5% and no
+                                                             rerun fitted in this release.
+R35   The mend rounds repair nets that placement   minor     Open. The obstruction-aware tree  r14a trials; ECO log of r14
+      and the trees led round an SRAM, after                 builder was tried and left out
+      routing.                                               (r14a trial D). Far leaf groups
+                                                             now hang on the nearest inner
+                                                             buffer of their tree, and SRAM
+                                                             input nets that span a macro get
+                                                             pin buffers before routing.
+R36   An independent review of the store and       serious   Each group's earliest register    tree checks, clock report, r14
+      counter gates found the store groups padded            is aimed at the middle of the
+      to the bottom of the balancing window and              window (r14a trial E: 0.519 ns).
+      up to 0.2 ns under it, so clk_core skew
+      read 0.686 ns at the tree stage.
+R37   The same review found that a store's input   minor     None. Loading them only on a      power breakdown of r14
+      registers take every open edge of its gate,            request needs an enable from req
+      so A_DIN and A_BM still toggle in cycles               on about 1,360 registers, or a
+      without an access, about 0.06 mW per                   second gate per store, for about
+      coefficient macro.                                     0.1 mW in all.
+R38   The same review found an unfilled figure, a  minor     Corrected in spec 2.5, 2.6 and    this review
+      wrong count of macro clock edges, an                   12.2.
+      imprecise enable rule and a table note that
+      named wrapper registers in the gate text.
+R39   In r14 the tree builder gave each small      serious   The tree stage splits every tree  sign-off electrical check, r16
+      gated tree one root buffer for all its                 net over 8 loads by position,
+      leaves, 17 to 33, over the Liberty fanout              into parts of at most 7 behind a
+      of 8. The project's tree checks count no               buffer each.
+      fanout, so sign-off found it.
+R40   In r14 four coefficient A_DIN pins routed    serious   The route stage buffers every     sign-off electrical check, r16
+      at 0.597 to 0.604 ns against 0.595 ns.                 SRAM input pin of a net whose
+      Their write-data registers each drive two              macro pins lie over 100 um
+      pins half a macro apart, and the ECO's SRAM            apart, before global routing.
+      input buffers were undone with the rounds
+      that placed them.
 ====  ===========================================  ========  ================================  ==============================
 
 2. Open Items
