@@ -161,14 +161,15 @@ R31   The synthesized netlist holds 100,077        minor     None needed. The si
                                                              ns against -0.119 ns, so it was
                                                              not taken.
 R32   clk_core skew was 0.588 ns against 0.6 ns,   minor     Trees rebuilt with gated groups   clock report, sign-off
-      the worst SRAM input slew 0.588 ns against             balanced into a 0.4 ns window,    electrical and slack checks,
-      0.595 ns, and lms_wr_data met setup only               and SRAM input pins whose net     r14
-      through a later capture clock.                         spans the macro buffered before
-                                                             routing (spec 2.6, r14 record).
-                                                             The LMS update add was left in
-                                                             its stage, since r14 routed at
-                                                             +0.072 ns with no capture clock
-                                                             delay.
+      the worst SRAM input slew 0.588 ns against             balanced into a 0.4 ns window     electrical and slack checks,
+      0.595 ns, and lms_wr_data met setup only               (r16: 0.426, 0.242 and 0.090 ns   r16
+      through a later capture clock.                         at slow, crossings up to 0.353
+                                                             ns), and SRAM input pins whose
+                                                             net spans the macro buffered
+                                                             before routing. The LMS update
+                                                             add was left in its stage, since
+                                                             r16 met setup at +0.079 ns with
+                                                             no capture clock delayed.
 R33   The timing summary gives clk_test 0.785 ns   minor     The limit applies to each         sign-off slack check in shift
       of skew in shift mode, which reads as a                functional tree and crossing,     mode, slow and fast
       miss of the 0.6 ns limit.                              and shift paths are covered by
@@ -183,13 +184,16 @@ R34   The flow's wire model was fitted on r06,     minor     Fitted again on r14
                                                              was kept, because only Metal5
                                                              capacitance reached 5% and no
                                                              rerun fitted in this release.
-R35   The mend rounds repair nets that placement   minor     Open. The obstruction-aware tree  r14a trials; ECO log of r14
+R35   The mend rounds repair nets that placement   minor     Open. The obstruction-aware tree  r14a trials; r16 record
       and the trees led round an SRAM, after                 builder was tried and left out
-      routing.                                               (r14a trial D). Far leaf groups
-                                                             now hang on the nearest inner
-                                                             buffer of their tree, and SRAM
-                                                             input nets that span a macro get
-                                                             pin buffers before routing.
+      routing.                                               (r14a trial D). SRAM input nets
+                                                             that span a macro get pin
+                                                             buffers before routing. In r16
+                                                             both mend rounds cleared their
+                                                             14 misses and were undone for
+                                                             0.116 ns of setup; sign-off
+                                                             passed the 11 slews and 3 clock
+                                                             pins that stand.
 R36   An independent review of the store and       serious   Each group's earliest register    tree checks, clock report, r14
       counter gates found the store groups padded            is aimed at the middle of the
       to the bottom of the balancing window and              window (r14a trial E: 0.519 ns).
