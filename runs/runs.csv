@@ -70,3 +70,8 @@ r14-gated-build,clock_tree,63782,8427,51.5,-0.021,-0.033,0.137,,,3.777
 r14-gated-build,global_route,,,,-0.842,-34.348,-0.175,,,3.777
 r14-gated-build,route,64299,8714,51.8,0.072,0.000,-0.266,,0,3.777
 r14-gated-build,eco,,,,0.072,0.000,0.051,,0,3.777
+r16-release,place,60643,6794,49.7,-0.119,-0.219,-0.706,,,3.777
+r16-release,clock_tree,63901,8502,51.6,-0.021,-0.033,0.206,,,3.777
+r16-release,global_route,,,,-0.918,-35.316,-0.044,,,3.777
+r16-release,route,64650,8988,51.9,0.079,0.000,-0.178,,0,3.777
+r16-release,signoff,,,51.9,0.079,,0.010,,0,3.777

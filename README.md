@@ -10,63 +10,94 @@ together with a 16-tap correction FIR on the transmit tap, from the receive
 samples. It runs at 141.312 MHz (clk_core) with the on-block clocks clk_half
 and clk_qtr, holds ten 256x64 single-port SRAMs and has AXI4-Lite registers.
 
-**The block is signed off.** Release 1.1 is run r13 at commit `4c98834`
-(`runs/r13-release.rst`), built from a clean checkout with an empty build
+**Release 1.2 is signed off.** It is run r16 at commit `d660671`
+(`runs/r16-release.rst`), built from a clean checkout with an empty build
 folder. `make signoff SIGNOFF_FLAGS=--record` printed
 `SIGNOFF PASS dmt_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`,
 the project's own scripts all passed, and `signoff run --release` on the
 same build then printed
-`SIGNOFF PASS dmt_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
-with its record check at 21 of 21. `make views-check` passed on the same
-build. `signoff/pending` is empty. Release 1.1 was first named for runs
-r08, r10 and r12, none of which passed (`runs/r10-release.rst`,
-`runs/r12-release.rst`); r13 replaces them. Release 1.0 is run r06 at
-commit `926d19a` (`runs/r06-release.rst`). `signoff` is the tool that
-signs the block off, and only SIGNOFF PASS counts as signed off.
+`SIGNOFF PASS dmt_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
+`make views-check` passed on the same build. `signoff/pending` is empty.
+Its workload power is 38.56 mW, against 60.88 mW for release 1.1, from
+clock gates on the ten stores and the counters and from clock trees built
+for power (section Power below). r14 at commit `6350180`
+(`runs/r14-gated-build.rst`) failed sign-off on two electrical counts,
+and r15 was stopped. `signoff` is the tool that signs the block off, and
+only SIGNOFF PASS counts as signed off.
 
-![Layout of run r13](runs/layout.png)
+Release 1.1 is run r13 at commit `4c98834` (`runs/r13-release.rst`), at
+60.88 mW. It is rebuilt from its own checkout with an empty build folder:
+`git checkout 4c98834`, then `make signoff SIGNOFF_FLAGS=--record`. Release
+1.0 is run r06 at commit `926d19a` (`runs/r06-release.rst`).
 
-![Clock nets of run r13](runs/clock_tree.png)
+![Layout of run r16](runs/layout.png)
+
+![Clock nets of run r16](runs/clock_tree.png)
 
 ## Targets and measured results
 
-The figures come from run r13 at commit `4c98834` unless the run column
-says otherwise. Times are at the slow corner (1.08 V, 125 C) with 5% OCV
-unless marked.
-
+Times are at the slow corner (1.08 V, 125 C) with 5% OCV unless marked.
 The targets of the specification are compared below with the measured
-results.
+results of both releases.
 
-| Target | Limit | Measured | Run | Status |
+| Target | Limit | Release 1.2 (r16, `d660671`) | Release 1.1 (r13, `4c98834`) | Status |
 |---|---|---|---|---|
-| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | +0.038 ns (u_lms.d_q_q[1] to lms_wr_data[6]) | r13, sign-off | met |
-| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | +0.051 ns at fast in func and shift (r12: −0.039 ns in shift) | r13, sign-off | met |
-| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | at most 2.73 ns at slow and 1.22 ns at fast (own script) | r13, `clock_report.tcl` | met |
-| Skew within each domain and per crossing | 0.6 ns | slow: clk_core 0.588, clk_half 0.564, clk_qtr 0.087 ns, crossings 0.117 to 0.527 ns; fast: 0.08 to 0.32 ns (own script) | r13, `clock_report.tcl` | met |
-| Clock pin slew at the typical corner | 150 ps | 98.5 ps worst of 6,938 pins (r12: 182.16 ps on 1 pin) | r13, sign-off | met |
-| Port registers near the mean clock arrival, func and shift | sign-off clocks rule, 0.5 ns | met for every clock; clk_half 0.467 ns | r13, sign-off | met |
-| Static IR drop per rail | 2.5% | 0.14% VDD, 0.12% VSS | r13, sign-off | met |
-| Die area and outline aspect (locked goals) | 3,715,000 to 3,865,000 um2; 1.386 to 1.414 | 3,862,326 um2; 1.390 | r13, sign-off and `floorplan_figures.tcl` | met |
-| Utilization of the routed design | 52% within one point | 52.3% (49.7% at placement) | r13, `check_floorplan.py --routed` | met |
-| Replica every 35,328 core cycles (REPLICA_CYCLES) | 35,328 | 35,328 | bench workload | met |
-| Last tone to replica complete (REPLICA_LATENCY) | 12,000 | 7,835 | bench workload | met |
-| Receive sample to cleaned sample | 4 clk_qtr cycles | 3 | bench latency | met |
-| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,643 mapped without buffers and ties, 65,963 placed | r13, sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew u_coef1.u_ram/A_DIN[12] 0.588 ns against 0.595 ns (r12: 3 pins at 3.324 ns) | r13, sign-off | met |
-| Antenna | kit rule | no net (r12: 1 net at ratio 214 against 200) | r13, sign-off | met |
-| DRC, LVS, routing, parasitics | no marker | all pass | r13, sign-off | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; 29 of 30 and 18 of 20 caught, three survivors (see Known weaknesses) | r13, sign-off | met |
-| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl pass | r13, sign-off | met |
-| Power on the workload | recorded | 60.88 mW (r12: 60.9 mW) | r13, sign-off | recorded |
-| Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.002 ns, slow and fast, func and shift; abstract check pass | r13, `make views-check` | met |
-| CI on a clean checkout, empty HOME | about 20 minutes | 892 s (`.ci/run` at `4c98834` on a clean clone with an empty HOME, at low priority beside the r13 ECO) | CI measurement | met |
+| Power on the workload, typical corner | 48.7 mW (20% below 1.1) | 38.56 mW (sign-off power check) | 60.88 mW | met |
+| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | +0.079 ns, no capture clock delayed | +0.038 ns, two capture clocks delayed | met |
+| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | +0.010 at fast ns | +0.051 ns | met |
+| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | at most 2.89 ns at slow and 1.28 ns at fast | 2.73 and 1.22 ns | met |
+| Skew within each domain and per crossing | 0.6 ns | slow: clk_core 0.426, clk_half 0.242, clk_qtr 0.090 ns; crossings 0.078 to 0.353 ns; fast: 0.11 to 0.23 ns | slow: 0.588, 0.564, 0.087 ns; crossings up to 0.527 ns | met |
+| Clock pin slew at the typical corner | 150 ps | 146.5 ps (three LMS registers; sign-off clocks check) | 98.5 ps | met |
+| Port registers near the mean clock arrival, func and shift | sign-off clocks rule, 0.5 ns | met; worst 0.295 ns | met; clk_half 0.467 ns | met |
+| Static IR drop per rail | 2.5% | 0.12% VDD, 0.10% VSS | 0.14% VDD, 0.12% VSS | met |
+| Die area and outline aspect (locked goals) | 3,715,000 to 3,865,000 um2; 1.386 to 1.414 | 3,862,326 um2; 1.390 | the same | met |
+| Utilization of the routed design | 52% within one point | 51.9% (49.7% at placement) | 52.3% | met |
+| Replica every 35,328 core cycles (REPLICA_CYCLES) | 35,328 | 35,328 | 35,328 | met |
+| Last tone to replica complete (REPLICA_LATENCY) | 12,000 | 7,835 | 7,835 | met |
+| Receive sample to cleaned sample | 4 clk_qtr cycles | 3 | 3 | met |
+| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,264 mapped without buffers and ties, 60,643 placed | 48,643 and 65,963 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over; worst SRAM input 0.588 ns | met |
+| Antenna, DRC, LVS, routing, parasitics | no marker | all pass | all pass | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; 28 of 30 and 18 of 20 caught (see Known weaknesses) | 29 of 30 and 18 of 20 | met |
+| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl pass | the same | met |
+| Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.003 ns; abstract check pass | 0.002 ns | met |
+| CI on a clean checkout, empty HOME | about 20 minutes | 920 s (`.ci/run` at `6350180`, clean clone, empty HOME, at low priority beside the r14 route) | 892 s | met |
 
-Of the project's own scripts in r13, the four-state check, the scan shift
+Of the project's own scripts in r16, the four-state check, the scan shift
 of all 8 chains, the clock report, the floorplan figures and
 check_floorplan passed.
 
-Every target of the table is met in release 1.1. What stays open is
-listed under Known weaknesses.
+## Power
+
+The workload power of both releases, by group, is given below. The figures
+come from `scripts/power_breakdown.tcl` on each final database, with the
+sign-off check's typical SPEF and workload activity; its totals are within
+0.02 mW of the sign-off check's.
+
+| Group | Release 1.1, r13 (mW) | Release 1.2, r16 (mW) |
+|---|---|---|
+| Clock tree | 22.29 | 11.36 |
+| - trunk buffers | 8.28 | 4.69 |
+| - leaf buffers | 8.38 | 4.85 |
+| - balancing loads (dummy) | 1.30 | 0.00 |
+| - latency padding | 4.26 | 1.73 |
+| - clock gates and clock unit | 0.06 | 0.09 |
+| Registers | 24.12 | 16.98 |
+| - clock pins | 17.64 | 10.68 |
+| - data | 6.48 | 6.29 |
+| SRAMs | 3.49 | 0.43 |
+| Signal buffers (repair, hold, ports, ECO, SRAM inputs) | 4.76 | 3.53 |
+| Logic | 6.21 | 6.25 |
+| Total (breakdown) | 60.87 | 38.55 |
+| Total (sign-off power check) | 60.88 | 38.56 |
+
+The clock gates cut the registers' clock pin power and took most of the
+SRAM power, which was the macros' input pins toggling with free-running
+input registers. The trees lost their 541 dummy loads, their leaves moved
+to sg13g2_buf_4, and balancing each gated group as a whole replaced most
+of the 488 leaf pads. The gate table, with each enable's duty on the
+workload, is in the specification (section 2.6); the trials are in
+`runs/r14a-tree-trials.rst`.
 
 ## RTL freeze
 
@@ -101,6 +132,17 @@ butterfly and the split step's sums in parallel, and the mode selects
 between their saturated results. The function is unchanged, and the
 bench gives the same figures.
 
+The power work of release 1.2 made one more change, with its reason from
+the r13 power breakdown (`runs/r13-power-breakdown.rst`): 39.9 of the
+60.9 mW went to the clock trees and the register clock pins. Each store
+wrapper puts its input registers, its macro and its read data register
+behind a clock gate whose enable is the request or any access in flight,
+and the counters put their event counts and their maxima behind two more.
+The duty of every gate on the workload is in the specification (section
+2.6), and an independent review of the change is entered as design review
+R36 to R38. The function is unchanged, and the bench gives the same
+figures.
+
 ## Verification
 
 The testbench `tb/tb_dmt_ec.sv` was written from the specification and the
@@ -133,6 +175,7 @@ slow one is not caught.
 | `scripts/clock_tree_checks.tcl` | Insertion, skew, slack, port windows and clock pin slew after the tree stage, func and shift |
 | `scripts/check_views.tcl` | Worst port slack of each interface in the Liberty models against flat timing, slow and fast, func and shift |
 | `scripts/check_lef.py` | Abstract pin sides, obstructions, supply pins and free TopMetal2 |
+| `scripts/power_breakdown.tcl` | Workload power of a database by group and unit, with the sign-off check's activity; fails on missing activity, groups or unclassified clock buffers |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -161,37 +204,44 @@ build folder. Runs are pinned to 8 threads.
 | `make views-check`, `make views-check-fails` | The view checks, and the same checks on a model without one arc and on a broken abstract |
 | `make signoff` | Builds every stage as needed, runs `signoff run signoff/dmt_ec.toml` and the project's own checks |
 | `make vectors` | Regenerates the test vectors from the reference model |
+| `make power-breakdown` | Power by group and unit of `build/flow/final.odb` from the last sign-off run's SPEF and activity |
 
 ## Known weaknesses
 
 * Nets that go round an SRAM. The SRAMs block the clock and signal
   layers, and neither the placement estimates nor the tree builder see
-  the detour. The ECO's reroutes led nets round them (in r12 one signal
-  net 1,769 um for 181 um, one clock net 1,317 um), and r13 mends them
-  after the fact: the mend rounds buffer each net over a limit at its
-  driver, each clock pin over 0.18 ns of slew at slow beside the pin, and
-  split antenna nets that diodes do not mend (`runs/r12b-mend-round.rst`,
-  `runs/r13-release.rst`). The cause, placement and trees that do not
-  see the SRAMs, is not removed.
-* Little margin on two sign-off items: clk_core's routed skew is
-  0.588 ns against 0.6 ns, and the worst SRAM input slew 0.588 ns against
-  0.595 ns at slow. The 27 clock sinks that the ECO's clock round leaves
-  late sit behind clock nets that go round the SRAMs. The setup round is
-  judged and undone as a whole, so a round that costs setup also loses
-  its clock changes.
-* Global-route setup reads -1.823 ns before the route stage's own repair,
-  against -0.187 ns routed. On the netlist that goes to detailed routing
-  (after that repair and the reroute) the estimate reads -0.168 ns, with
-  lms_wr_data[9] among the worst endpoints in both; the figure before the
-  repair comes from weak cells on nets that the global router led round
-  the SRAMs (`runs/r13-release.rst`).
-* Only one build passed: r13. The mend rounds were tried on copies of
-  r12's result and then in r13; no second full build at another commit
-  was run.
-* Setup of the LMS update's carry chain into lms_wr_data[7] and [9] is met
-  by delaying their capture clocks in the ECO (two sg13g2_buf_2, the
-  second sized to sg13g2_buf_4), not in the logic: IHP has no larger
-  o21ai, and sizing finds no move.
+  the detour. The ECO's mend rounds repair such nets after routing, and
+  in r14 both of them were undone, since their reroutes and antenna
+  diodes cost 0.16 ns of setup (`runs/r14-gated-build.rst`). The SRAM
+  input pins whose nets span a macro are therefore buffered before
+  routing, and the tree stage splits clock nets over a fanout of 8. The
+  obstruction-aware tree builder was tried and left out
+  (`runs/r14a-tree-trials.rst`); the cause is not removed (design review
+  R35).
+* The ECO's setup round pads early clock sinks into one window and is
+  judged as a whole. In r14 the pads cost 0.22 ns on a design that met
+  setup when routed, and the round was undone with them. Setup is now
+  repaired after the pads in the same round.
+* The flow's wire model was fitted again on r14's routed database. Metal5
+  capacitance moved 5.3% and the other values up to 2.7%, and the file
+  was not regenerated, since a rerun did not fit in this release (design
+  review R34; both sets are in `runs/r16-release.rst`).
+* Each store's input registers take every edge that its gate passes, so
+  A_DIN and A_BM still toggle in cycles without an access, about 0.06 mW
+  for each coefficient macro (design review R37).
+* The coefficient stores are read twice per word by the LMS, which uses
+  half of each read, and an unloaded tone is read and written back
+  unchanged (19 to 39 accesses per store and symbol). Neither was removed:
+  together they cost about 12 uW per store on the workload, and removing
+  them changes the LMS's rules for open coefficients
+  (`runs/r16-release.rst`).
+* Only one build passed for each release: r13 for 1.1 and r16 for 1.2.
+* Clock pin slew at typical is 146.5 ps against 150 ps in r16, on three
+  LMS registers whose leaf net was routed round a coefficient store
+  (0.246 ns at slow). The mend rounds buffered them and were undone for
+  the setup that their reroute cost.
+* The project's tree checks count no fanout, so the fanout miss of r14's
+  gated trees showed only at sign-off.
 * The ECO's hold rounds found no wire to remove on the nets that their
   cells touched, in r10, r12 and r13. The new buffers' nets carry none, but
   why the nets of the cells that legalization moved had none was not
@@ -199,16 +249,23 @@ build folder. Runs are pinned to 8 threads.
 * Images of tones 897 to 1,023 from the first halfband stage fall on
   receive tones 1,025 to 1,151 (design review R15). This is open with the
   owner of the requirements.
-* The placed count (65,963 in r13) is well above the estimate of about 34,000.
-  The engine's complex multiplier, the FIR and the interpolator are the
-  largest parts. The planned count is 68,000, and the sign-off size check
-  passes.
-* Three mutants survive in r13, as in r08, r10 and r12: u_counters.elapsed_load[1] stuck at 1
-  (a flag of a 32-bit latency counter that needs 2^32 cycles), the
-  counters' sampling phase, which changes no value that the
-  specification fixes, and u_lms.c_valid_q stuck at 1 on product_low_q,
-  new with the retimed LMS product. The last one is equivalent to the
-  design: read_valid_q is c_valid_q one cycle later, so in every cycle in
-  which the accumulator reads product_low_q the register holds the
-  product loaded in the c_valid_q cycle, with or without the mutant, and
-  no test can tell the two apart.
+* The placed count (60,643 in r16) is well above the estimate of about
+  34,000. The engine's complex multiplier, the FIR and the interpolator
+  are the largest parts. The planned count is 68,000, and the sign-off
+  size check passes.
+* Four mutants survive in r16 (28 of 30 and 18 of 20 caught). Three are
+  those of r13: u_counters.elapsed_load[1] stuck at 1 (a flag of a 32-bit
+  latency counter that needs 2^32 cycles), the counters' sampling phase,
+  which changes no value that the specification fixes, and
+  u_lms.c_valid_q stuck at 1 on product_low_q, which is equivalent to the
+  design (read_valid_q is c_valid_q one cycle later, so the accumulator
+  reads the same product with or without it). The new one inverts the
+  clock of the counters' event gate: the counts then change half a cycle
+  earlier, which the register file, reading them in a later cycle, cannot
+  show. The bench is locked in this release, so no test was added for it.
+* The timing summary's own view of shift mode at the fast corner reads
+  -0.048 ns of hold at the west inputs and -0.025 ns at the north inputs
+  (r13: +0.118 and +0.119 ns), while the sign-off slack check, which
+  times the same ports against the specification's budgets, passed in
+  both modes at every corner. Why the two views differ for these ports
+  was not found.
