@@ -123,7 +123,7 @@ map is listed below.
 ======  ===============  ======  ===========  ====================================
 Offset  Name             Access  Reset        Function
 ======  ===============  ======  ===========  ====================================
-0x000   ID               RO      0x0EC1_7A01  Block identifier
+0x000   ID               RO      see below    Block identifier
 0x004   CTRL             RW      0x0000_0400  [0] ADAPT, [1] RESTART, [12:8] STEP
 0x008   STATUS           mixed   0            See below
 0x00C   FIR_TAPS         RO      FIR_TAPS     Number of correction taps
@@ -142,6 +142,16 @@ Offset  Name             Access  Reset        Function
                                               i < FIR_TAPS
 ======  ===============  ======  ===========  ====================================
 
+ID[31:8] is 0x0EC1_7A. ID[7:0] is the layout revision, listed below, so
+that software can tell the two designs apart.
+
+========  ===========  ==========================================
+Revision  ID           Design
+========  ===========  ==========================================
+1         0x0EC1_7A01  Release 1.2 and earlier, without CLIPPED
+2         0x0EC1_7A02  Release 1.3, the functional ECO on 1.2
+========  ===========  ==========================================
+
 RO/WC registers are cleared by a write of any value. The counters are
 32 bits and saturate at 0xFFFF_FFFF. REPLICA_CYCLES and REPLICA_LATENCY
 count clk_core cycles. REPLICA_CYCLES starts measuring at the first
@@ -154,10 +164,25 @@ The STATUS bits are listed below.
 Bit    Name           Access  Function
 =====  =============  ======  =================================================
 0      ALIGN_ERROR    W1C     An out-of-phase div_align came after reset
+1      CLIPPED        W1C     A cleaned sample was clipped (revision 2;
+                              reads 0 in revision 1)
 8      ENGINE_BUSY    RO      A pass is running
 9      LOCKED         RO      The reader is tracking rx_sym
 10     DATAPATH_RST   RO      The datapath is in reset
 =====  =============  ======  =================================================
+
+CLIPPED is set by every clk_qtr cycle in which the subtraction clips,
+that is, in which rx - w - fir lies outside -32,768 to 32,767 and
+cln_data carries 0x7FFF or 0x8000 in place of it. A clipped sample on
+cln_data from clk_qtr edge e sets the bit at the two clk_half edges that
+follow e, so a read whose data is captured at the second of them or later
+returns 1. A write of 1 to bit 1 clears the bit, unless a clip sets it at
+the same edge, in which case it stays set. A write of 0 to bit 1 has no
+effect. rst_n clears CLIPPED. The datapath reset does not clear it: while
+the datapath is in reset no sample is clipped, so the bit holds its value
+through the reset and after it. A read in the first cycle after rst_n is
+released returns 0, and a read in the first cycle after the datapath
+reset ends returns the value held.
 
 CTRL.STEP resets to 4. A write of CTRL.RESTART = 1 holds the datapath in
 reset until CTRL.RESTART is written to 0. CTRL.ADAPT is read when a window

@@ -117,6 +117,18 @@ rules so that each transfer is seen exactly once:
 * a clk_core register samples clk_half data only at the end of phase 0 or
   phase 2, and clk_qtr data only at the end of phase 0.
 
+Revision 2 (section 13) adds one path from clk_qtr to clk_half, listed
+below. Its launch and capture edges are
+aligned, so it is timed in one clk_half period like any path of one clock.
+No multicycle path or waiver covers it.
+
+==================================  =========  =========  =====================================
+Path                                From       To         Rule
+==================================  =========  =========  =====================================
+u_subtract.cln_clipped to           clk_qtr    clk_half   Seen at two clk_half edges, which
+u_regs.clipped_q (revision 2)                             only sets a sticky bit twice
+==================================  =========  =========  =====================================
+
 2.3 div_align
 -------------
 
@@ -402,6 +414,10 @@ to FIR_TAPS − 1:
 * fir[t] = sat16(rnd(Σ f[i]·tap[t − i], 15)), with tap samples before the
   datapath reset release taken as 0;
 * cln[t] = sat16(rx[t] − w[t] − fir[t]).
+
+In revision 2, clip[t] is 1 when rx[t] − w[t] − fir[t] lies outside
+−32,768 to 32,767. The subtractor registers it as ``cln_clipped`` beside
+cln_data, and it sets STATUS.CLIPPED (interface specification, section 3).
 
 w[t] is the interpolated replica at the receive sample t. The stream index
 is tied to receive time so that w[t_s + 4i] = p_s[i] for the receive symbol
@@ -745,6 +761,7 @@ rx_sym_q                               subtract   reader      clk_qtr
 played_data[15:0], played_load,        reader     interp      clk_core
 interp_clear
 replica_data[15:0]                     interp     subtract    clk_qtr
+cln_clipped (revision 2)               subtract   regs        clk_qtr
 fir_data[15:0]                         fir        subtract    clk_qtr
 playing[1:0]                           reader     fft         clk_core
 repl_wr_req[3:0], repl_wr_addr[7:0],   fft        reader      clk_core
@@ -766,3 +783,91 @@ buffer choice until the last sample of buffer b has been read.
 ``pass_buffer``. ``pass_done`` carries ``pass_tag``, the tag of the symbol.
 ``window_event`` is raised at each tracked rx_sym that ends a receive
 symbol, with ``window_cancelled`` and the symbol's ``window_tag``.
+
+13. Layout Revision 2
+=====================
+
+Revision 2 adds STATUS.CLIPPED and sets ID[7:0] to 2 (interface
+specification, section 3). It is made as a functional ECO on the final
+database of release 1.2, whose RTL, constraints and flow scripts stay as
+they are, and is released as 1.3. The ports do not change.
+
+13.1 Logic
+----------
+
+The RTL change is the patch ``eco/rev2_rtl.patch``, which the build
+applies to a copy of ``rtl/``. It adds two registers and changes the next
+state of two, as listed below.
+
+=============================  =========  ========  ======================================
+Register                       Clock      Reset     Change
+=============================  =========  ========  ======================================
+cln_clipped (u_subtract)       clk_qtr    datapath  new: the clip of the sample on cln_data
+u_regs.clipped_q               clk_half   system    new: STATUS.CLIPPED, set by
+                                                    cln_clipped, cleared by a write of 1
+s_axi_rdata[0]                 clk_half   system    ID[0] reads 0
+s_axi_rdata[1]                 clk_half   system    ID[1] reads 1, STATUS[1] reads clipped_q
+=============================  =========  ========  ======================================
+
+cln_clipped sits beside cln_data at the east edge (band E2), and
+clipped_q beside ALIGN_ERROR in the register file at the north end of the
+spine, so the one new crossing net runs about 1.1 mm west and 0.7 mm north.
+It is driven by a buffer at each 400 um or so. The path has one clk_half
+period, 14.153 ns, less the setup uncertainty, and its delay is expected
+near 2 ns at the slow corner.
+
+13.2 ECO procedure
+------------------
+
+The stage ``rev2`` (``eco/rev2.tcl``) works on a copy of the release 1.2
+final database and writes its own folder. It is named apart from the
+flow's timing ECO stage ``eco``.
+
+1. The patched RTL is synthesized by the flow's own synthesis script.
+2. ``eco/cone.py`` lists the fan-in cones of the four registers above in
+   the patched netlist, down to register, macro, clock gate and port
+   outputs, through synthesis buffers. Register names match between the
+   netlists, gate and net names do not.
+3. The cones are copied into the database. Each cone input joins the net
+   of its source that lies nearest the cone, within the source's buffer
+   tree and below a fanout of 8. A new register takes the clock and reset
+   net of the nearest register of its domain whose leaf has room.
+4. The new registers are scan flops (sg13g2_sdfrbpq_1). Each is put into
+   a chain of its own domain just ahead of a neighbor, cln_clipped ahead
+   of a cln_data register and clipped_q ahead of ALIGN_ERROR, so every
+   chain stays in one domain and grows by at most one flop.
+5. The old cones of s_axi_rdata[0] and [1] lose their loads, and every
+   gate without a load is removed, repeatedly.
+6. New cells are placed at their register, in free sites, with every
+   start cell locked. The crossing net gets its repeaters.
+7. Incremental global route of the touched nets, detailed route, antenna
+   repair and fill, as in the flow's timing ECO stage, then GDS, netlist,
+   parasitics and views.
+
+13.3 Size and frozen figures
+----------------------------
+
+The cones of the patched netlist hold 252 gates (130 for cln_clipped, 16
+for clipped_q, 50 and 77 for the two read data bits), so the ECO is
+planned at about 260 added cells with the two flops and the repeaters, up
+to 130 removed, none moved or resized, and some 450 nets routed again. The
+sign-off configuration ``signoff/dmt_ec_rev2.toml`` sets its goals from
+this plan with room for the antenna diodes and the router's neighbors, as
+listed below.
+
+==============  ======  =============================================
+Figure          Limit   Basis
+==============  ======  =============================================
+cells_added     400     252 cone gates, 2 flops, about 5 repeaters
+cells_removed   200     the old read data cones, at most their
+                        127 gates, and fill
+cells_moved     0       every start cell locked
+cells_resized   0       no sizing
+nets_rerouted   1,000   about 450 new or touched nets, doubled for
+                        the router's repairs of neighbors
+==============  ======  =============================================
+
+The frozen table keeps ports, pins, pin order, outline, placement and the
+clock tree. The new registers join the clock tree as sinks, and the
+removed gates leave the placement, so both are listed as exceptions with
+that reason.
