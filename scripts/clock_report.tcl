@@ -63,6 +63,27 @@ interp delete $kit
 # One corner, in a session of its own
 # ============================================================================
 
+proc read_parasitics {kind source} {
+    switch -- $kind {
+        spef {
+            set header [open $source]
+            set divider /
+            while {[gets $header line] >= 0} {
+                if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+                    break
+                }
+            }
+            close $header
+            sta::set_path_divider $divider
+            read_spef $source
+            sta::set_path_divider /
+        }
+        placement {
+            estimate_parasitics -placement
+        }
+    }
+}
+
 # Pin arrivals from get_property cover every corner that is loaded, so each
 # corner is measured in its own session with only its own Liberty.
 proc measure_corner {corner sdc_path result_path} {
@@ -83,13 +104,6 @@ proc measure_corner {corner sdc_path result_path} {
         read_liberty $lib
     }
 
-    # Parasitics come after the constraints, because a load set after
-    # read_spef is timed wrongly until the SPEF is read again. The port
-    # budgets count from the mean arrival of the built trees, as in
-    # sign-off, only with clock_tree_built set.
-    set ::clock_tree_built 1
-    read_sdc $sdc_path
-
     switch -- $parasitics {
         spef {
             set spef [setting CLOCK_SPEF_[string toupper $corner] ""]
@@ -100,21 +114,10 @@ proc measure_corner {corner sdc_path result_path} {
             if {$spef eq "" || ![file exists $spef]} {
                 fail "no SPEF for corner $corner (set CLOCK_SPEF_[string toupper $corner])"
             }
-            set header [open $spef]
-            set divider /
-            while {[gets $header line] >= 0} {
-                if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-                    break
-                }
-            }
-            close $header
-            sta::set_path_divider $divider
-            read_spef $spef
             set parasitics_source $spef
         }
         placement {
             source $platform_dir/setRC.tcl
-            estimate_parasitics -placement
             set parasitics_source "placement estimate"
         }
         none {
@@ -124,6 +127,15 @@ proc measure_corner {corner sdc_path result_path} {
             fail "CLOCK_PARASITICS must be spef, placement or none"
         }
     }
+
+    # Parasitics are read before the constraints, so that at_mean_arrival
+    # takes the mean arrival of the trees with their wire delays, and again
+    # after them, because a load set after read_spef is timed wrongly until
+    # the SPEF is read again.
+    read_parasitics $parasitics $parasitics_source
+    set ::clock_tree_built 1
+    read_sdc $sdc_path
+    read_parasitics $parasitics $parasitics_source
 
     set_propagated_clock [all_clocks]
 
