@@ -98,8 +98,9 @@ are 0.
 
 The register file is an AXI4-Lite slave on clk_half with one outstanding
 write and one outstanding read. The write address and write data may
-arrive in either order or together. A write takes effect before its
-response is sent. When a complete write and a read are both waiting, the
+arrive in either order or together. A write to a register takes effect at
+the clk_half edge at which s_axi_bvalid rises, and a read returns the
+register's value just before the edge at which s_axi_rvalid rises. When a complete write and a read are both waiting, the
 write is served first. Every port is held off (awready, wready and arready
 are 0) while rst_n holds the register file in reset.
 
@@ -142,8 +143,10 @@ Offset  Name             Access  Reset        Function
                                               i < FIR_TAPS
 ======  ===============  ======  ===========  ====================================
 
-ID[31:8] is 0x0EC1_7A. ID[7:0] is the layout revision, listed below, so
-that software can tell the two designs apart.
+ID[31:8] is 0x0EC1_7A. ID[7:0] is the revision of the register map and
+function, listed below, so that software can tell the two designs apart.
+It does not count layouts: releases 1.0 to 1.2 differ in layout and all
+read revision 1.
 
 ========  ===========  ==========================================
 Revision  ID           Design
@@ -174,11 +177,13 @@ Bit    Name           Access  Function
 CLIPPED is set by every clk_qtr cycle in which the subtraction clips,
 that is, in which rx - w - fir lies outside -32,768 to 32,767 and
 cln_data carries 0x7FFF or 0x8000 in place of it. A clipped sample on
-cln_data from clk_qtr edge e sets the bit at the two clk_half edges that
-follow e, so a read whose data is captured at the second of them or later
-returns 1. A write of 1 to bit 1 clears the bit, unless a clip sets it at
-the same edge, in which case it stays set. A write of 0 to bit 1 has no
-effect. rst_n clears CLIPPED. The datapath reset does not clear it: while
+cln_data from clk_qtr edge e sets the bit at the first clk_half edge after
+e, and again at the second unless the datapath reset has started in
+between. A read whose s_axi_rvalid rises at the second clk_half edge
+after e or later therefore returns 1, until the bit is cleared. A write
+of 1 to bit 1 clears the bit at the edge at which its s_axi_bvalid rises,
+unless a clip sets it at that same edge, in which case it stays set. A
+write of 0 to bit 1 has no effect. rst_n clears CLIPPED. The datapath reset does not clear it: while
 the datapath is in reset no sample is clipped, so the bit holds its value
 through the reset and after it. A read in the first cycle after rst_n is
 released returns 0, and a read in the first cycle after the datapath

@@ -830,8 +830,13 @@ flow's timing ECO stage ``eco``.
    netlists, gate and net names do not.
 3. The cones are copied into the database. Each cone input joins the net
    of its source that lies nearest the cone, within the source's buffer
-   tree and below a fanout of 8. A new register takes the clock and reset
-   net of the nearest register of its domain whose leaf has room.
+   tree and below a fanout of 8. Where every net of a source tree has 8
+   loads, a buffer on the nearest one takes the new load and that net's
+   nearest load. A new register takes its clock from the nearest leaf of
+   its clock with room, and its reset from the nearest reset net of its
+   domain with room, each chosen on its own. A copied net over 8 loads,
+   which the synthesis buffers had shared out, is split into groups of at
+   most 7 behind a buffer each.
 4. The new registers are scan flops (sg13g2_sdfrbpq_1). Each is put into
    a chain of its own domain just ahead of a neighbor, cln_clipped ahead
    of a cln_data register and clipped_q ahead of ALIGN_ERROR, so every
@@ -850,7 +855,9 @@ flow's timing ECO stage ``eco``.
 The cones of the patched netlist hold 252 gates (130 for cln_clipped, 16
 for clipped_q, 50 and 77 for the two read data bits), so the ECO is
 planned at about 260 added cells with the two flops and the repeaters, up
-to 130 removed, none moved or resized, and some 450 nets routed again. The
+to 130 removed, none moved or resized, and some 450 nets routed again.
+The trial at global route added 6 buffers on full source nets and found
+4 copied nets over 8 loads, which take about 8 more. The
 sign-off configuration ``signoff/dmt_ec_rev2.toml`` sets its goals from
 this plan with room for the antenna diodes and the router's neighbors, as
 listed below.
@@ -858,7 +865,8 @@ listed below.
 ==============  ======  =============================================
 Figure          Limit   Basis
 ==============  ======  =============================================
-cells_added     400     252 cone gates, 2 flops, about 5 repeaters
+cells_added     400     252 cone gates, 2 flops, about 5 repeaters,
+                        and buffers for fanout
 cells_removed   200     the old read data cones, at most their
                         127 gates, and fill
 cells_moved     0       every start cell locked
@@ -869,5 +877,7 @@ nets_rerouted   1,000   about 450 new or touched nets, doubled for
 
 The frozen table keeps ports, pins, pin order, outline, placement and the
 clock tree. The new registers join the clock tree as sinks, and the
-removed gates leave the placement, so both are listed as exceptions with
-that reason.
+removed gates leave the placement, so both are listed by name as
+exceptions with that reason. The stage lists the removed gates in its
+report ``rev2_removed.txt``. Fill does not count in the placement figures,
+so it is removed and placed again.

@@ -53,6 +53,7 @@ set near_distance 300.0
 # Buffer for a full source net
 set split_cell sg13g2_buf_2
 set splits 0
+set fanout_buffers 0
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -411,6 +412,54 @@ dict for {base inst} $new_registers {
 }
 
 # ----------------------------------------------------------------------------
+# Fanout of the new nets
+# ----------------------------------------------------------------------------
+
+# The cones are copied through the synthesis buffers, so a copied gate can
+# take every load that a buffer shared out. Such a net is split into
+# groups of at most 7 loads, in order across the die, each behind a buffer
+# at the group's middle.
+foreach inst $new_insts {
+    foreach output [$inst getITerms] {
+        set net [$output getNet]
+        if {![$output isOutputSignal] || $net eq "NULL" || [net_loads $net] <= $max_loads} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [list [lindex [iterm_point $iterm] 0] $iterm]
+            }
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set group_count [expr {int(ceil([llength $loads] / double($max_loads - 1)))}]
+        set group_size [expr {int(ceil([llength $loads] / double($group_count)))}]
+        for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
+            set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+            set x 0
+            set y 0
+            foreach item $group {
+                lassign [iterm_point [lindex $item 1]] load_x load_y
+                incr x $load_x
+                incr y $load_y
+            }
+            set name "rev2_fanout_[incr fanout_buffers]"
+            set buffer [odb::dbInst_create $block [$db findMaster $split_cell] $name]
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            lappend new_insts $buffer
+            [$buffer findITerm A] connect $net
+            set group_net [odb::dbNet_create $block "${name}_net"]
+            [$buffer findITerm X] connect $group_net
+            foreach item $group {
+                attach [lindex $item 1] $group_net
+            }
+        }
+        puts "rev2: [$net getName] had [llength $loads] loads, now $group_count buffers"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Repeaters on long nets
 # ----------------------------------------------------------------------------
 
@@ -613,13 +662,16 @@ estimate_parasitics -global_routing
 write_corner_figures global_route $figures
 # Estimates cover every net here, so the design's own figures read worse
 # than the extracted ones. The new paths are read by name.
+proc sta_pattern {name} {
+    return [string map {\\[ ?? \\] ??} $name]
+}
 set new_ends {}
 foreach target $cone_targets {
-    lappend new_ends "[[register [lindex $target 0]] getName]/D"
+    lappend new_ends "[sta_pattern [[register [lindex $target 0]] getName]]/D"
 }
 report_checks -to [get_pins $new_ends] -path_delay min_max -group_path_count 8 \
     -fields {slew cap fanout} > $reports_dir/rev2_new_paths_global_route.rpt
-set crossing_end [get_pins "[[register u_regs.clipped_q] getName]/D"]
+set crossing_end [get_pins "[sta_pattern [[register u_regs.clipped_q] getName]]/D"]
 report_checks -to $crossing_end -path_delay min_max -format full_clock_expanded \
     -fields {slew cap fanout} > $reports_dir/rev2_crossing_global_route.rpt
 report_checks -path_delay min_max -group_path_count 5 > $reports_dir/rev2_worst_global_route.rpt
@@ -687,6 +739,8 @@ report_checks -to $crossing_end -path_delay min_max -format full_clock_expanded 
 set handle [open $figures a]
 puts $handle [format "%-24s %d" cells_new $new_cells]
 puts $handle [format "%-24s %d" repeaters $repeaters]
+puts $handle [format "%-24s %d" split_buffers $splits]
+puts $handle [format "%-24s %d" fanout_buffers $fanout_buffers]
 puts $handle [format "%-24s %d" cells_removed [llength $removed]]
 puts $handle [format "%-24s %d" nets_touched [dict size $touched_nets]]
 puts $handle [format "%-24s %d" route_markers [count_route_markers $drc_report]]

@@ -26,8 +26,20 @@ gds = "$flow/final.gds"
 [frozen]
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["cln_clipped*", "u_regs.clipped_q*"]
-reason = "the ECO adds the registers cln_clipped and u_regs.clipped_q, which join the clk_qtr and clk_half trees as sinks"
+except = [
+    "cln_clipped*", "u_regs.clipped_q*", "_180737_", "_180739_", "_180743_",
+    "_180747_", "_180750_", "_180752_", "_180756_", "_180760_", "_180762_",
+    "_180763_", "_180765_", "_180767_", "_180768_", "_180770_", "_180772_",
+    "_180774_", "_180775_", "_180777_", "_180779_", "_180780_", "_180782_",
+    "_180784_", "_180786_", "_180788_", "_180790_", "_180791_", "_180793_",
+    "_180795_", "_180798_", "_180802_", "_180804_", "_180805_", "_180807_",
+    "_180809_", "_180810_", "_180812_", "_180814_", "_180815_", "_180817_",
+    "_180820_", "_180822_", "_180823_", "_180824_", "_180826_", "_180831_",
+    "_180834_", "_180836_", "_180838_", "_180840_", "_180843_", "_180845_",
+    "hold26317", "hold26318", "hold26377", "hold26378", "hold26379",
+    "hold27045", "hold27046", "hold27047", "place13650"
+]
+reason = "the ECO adds the registers cln_clipped and u_regs.clipped_q, which join the clk_qtr and clk_half trees as sinks, and removes the 60 gates of the old read data cones of s_axi_rdata[0] and [1] that lost their loads, listed by the rev2 stage in reports/rev2_removed.txt"
 
 # Planned size of the change (specification, section 13.3)
 [[goal]]
