@@ -401,6 +401,11 @@ signoff: views rev2-views
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	wait $$rev2_job || status=1; \
 	cat $(REV2_LOGS)/signoff.log; \
+	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then \
+	    for name in dmt_ec dmt_ec_rev2; do \
+	        grep -q "^$$name," runs/signoff.csv || { echo "make signoff: runs/signoff.csv has no rows of $$name"; status=1; }; \
+	    done; \
+	fi; \
 	scripts/xcheck.sh $(FLOW_DIR)/final.v || status=1; \
 	scripts/scan_shift.sh $(FLOW_DIR)/final.v || status=1; \
 	CLOCK_ODB=$(FLOW_DIR)/final.odb \

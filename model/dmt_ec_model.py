@@ -263,6 +263,12 @@ def subtract(rx, replica, fir, saturations=None):
     return sat16(np.asarray(rx, np.int64) - replica - fir, saturations, "cln")
 
 
+def clip_flags(rx, replica, fir):
+    """clip[t] of revision 2: rx - w - fir outside the 16-bit range."""
+    difference = np.asarray(rx, np.int64) - replica - fir
+    return ((difference > 32767) | (difference < -32768)).astype(np.int64)
+
+
 # =============================================================================
 # LMS
 # =============================================================================
@@ -361,9 +367,11 @@ def run_system(coef_i, coef_q, fir_coefs, fir_taps, tone_u_i, tone_u_q,
     interpolated = interpolate(stream, saturations)
     fir = correction_fir(tap, fir_coefs, fir_taps, saturations)
     cln = subtract(rx, interpolated, fir, saturations)
+    clip = clip_flags(rx, interpolated, fir)
 
     return {
         "cln": cln,
+        "clip": clip,
         "coef_i": h_i,
         "coef_q": h_q,
         "replicas": replicas,

@@ -3,6 +3,7 @@
 # test_model.py : self-tests of the dmt_ec reference model
 # =============================================================================
 
+import json
 import os
 import sys
 import traceback
@@ -417,6 +418,86 @@ def test_coefficient_timing():
     # w[t_s + 4i] = p_s[i] and cln = -w with zero rx and tap
     assert np.array_equal(result["interpolated"][0::4], result["stream"])
     assert np.array_equal(result["cln"], model.sat16(-result["interpolated"]))
+
+
+# =============================================================================
+# Clip flag
+# =============================================================================
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+def read_hex(case, name, bits):
+    with open(os.path.join(CASES, case, name)) as handle:
+        return model.to_signed(np.array([int(line, 16) for line in handle], np.int64), bits)
+
+
+def test_clip_flag_matches_literal_transcription():
+    rng = np.random.default_rng(21)
+    rx = rng.integers(-32768, 32768, 400)
+    replica = rng.integers(-32768, 32768, 400)
+    fir = rng.integers(-32768, 32768, 400)
+
+    # results exactly on full scale and one step beyond
+    rx[:4] = [32767, 32767, -32768, -32768]
+    replica[:4] = [0, -1, 0, 1]
+    fir[:4] = 0
+    clip = model.clip_flags(rx, replica, fir)
+    cln = model.subtract(rx, replica, fir)
+    assert clip[:4].tolist() == [0, 1, 0, 1]
+    assert cln[:4].tolist() == [32767, 32767, -32768, -32768]
+    for t in range(400):
+        difference = int(rx[t]) - int(replica[t]) - int(fir[t])
+        assert clip[t] == int(difference != literal_sat16(difference))
+
+
+def test_clip_flag_of_the_system():
+    nsym = 3
+    nsamp = (nsym + 1) * model.QTR_PER_SYMBOL
+    zeros = np.zeros(model.TONES, np.int64)
+    tones = np.zeros((nsym, model.TONES), np.int64)
+    errors = np.zeros((0, model.TONES), np.int64)
+
+    # zero coefficients play a zero replica, and f[0] = 32767 passes tap
+    # samples of -1, 0 and 1 unchanged
+    fir_coefs = np.zeros(model.FIR_SLOTS, np.int64)
+    fir_coefs[0] = 32767
+    rx = np.zeros(nsamp, np.int64)
+    tap = np.zeros(nsamp, np.int64)
+    t = 3 * model.QTR_PER_SYMBOL + np.arange(4)
+    rx[t] = [32767, 32767, -32768, -32768]
+    tap[t] = [0, -1, 0, 1]
+    result = model.run_system(zeros, zeros, fir_coefs, 16, tones, tones, errors, errors, rx, tap, 0, 4)
+    assert result["cln"][t].tolist() == [32767, 32767, -32768, -32768]
+    assert result["clip"][t].tolist() == [0, 1, 0, 1]
+    assert int(result["clip"].sum()) == 2
+
+
+def test_clip_flag_on_the_vectors():
+    """w rebuilt from played.hex gives cln.hex, so it also gives clip[t].
+
+    The testbench takes the clip flag from that rebuilt w. cln alone is not
+    enough, because the saturate case has results that land exactly on full
+    scale without being clipped.
+    """
+    names = [scenario["name"] for scenario in json.load(open(os.path.join(CASES, "scenarios.json")))["scenarios"]]
+    for name in names:
+        params = read_hex(name, "params.hex", 32)
+        fir_coefs = read_hex(name, "fir.hex", 16)
+        played = read_hex(name, "played.hex", 16)
+        rx = read_hex(name, "rx.hex", 16)
+        tap = read_hex(name, "tap.hex", 16)
+        cln = read_hex(name, "cln.hex", 16)
+        fir = model.correction_fir(tap, fir_coefs, int(params[3]))
+        replica = model.interpolate(played)
+        assert np.array_equal(model.subtract(rx, replica, fir), cln), name
+
+        clip = model.clip_flags(rx, replica, fir).astype(bool)
+        full_scale = (cln == 32767) | (cln == -32768)
+        assert not np.any(clip & ~full_scale), name
+        if name == "saturate":
+            assert np.any(clip & (cln == 32767)) and np.any(clip & (cln == -32768))
+            assert np.any(full_scale & ~clip)
 
 
 # =============================================================================

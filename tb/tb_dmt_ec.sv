@@ -2177,6 +2177,7 @@ module tb_dmt_ec;
     wait_cycles(PASS_DEADLINE - 3000);
     expect_reg(REG_REPLICA_COUNT, 32'd3, '1, "REPLICA_COUNT after a pass into an unplayed buffer");
     shift_mode_reset();
+    capture_change_parity();
   endtask
 
   // With scan_mode at 1 every domain runs on the clk_core pin and the domain
@@ -2249,6 +2250,120 @@ module tb_dmt_ec;
     else if (value[STATUS_LOCKED] !== 1'b1 || value[STATUS_DATAPATH_RST] !== 1'b0)
       fail($sformatf("STATUS in capture after an rx_sym: 0x%08h", value));
 
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    scan_mode = 1'b0;
+    wait_cycles(2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Change edges of clk_core registers in capture
+  // --------------------------------------------------------------------------
+  // In capture the register file samples at every clk_core edge, so a read
+  // shows the parity of the edge on which a clk_core register changed. The
+  // counts and LOCKED both change only at the start of phase 1 or 3, so the
+  // first read that returns the new value rises on edges of one parity for
+  // both. Both go through the one read path of the plain registers, so its
+  // latency cancels.
+
+  localparam int CAPTURE_READS   = 12;
+  localparam int CAPTURE_SPAN    = 3 * CAPTURE_READS + 8;
+  localparam int STIMULUS_RX_SYM = 0;
+  localparam int STIMULUS_STRAY  = 1;
+
+  // One stimulus on an edge of phase 0, then a read every third edge from
+  // the given offset. seen[d] is 1 or 2 where rvalid rose d edges after the
+  // stimulus with the old or the new value.
+  task automatic capture_poll(input int stimulus, input int offset, inout byte seen [CAPTURE_SPAN]);
+    longint start;
+    int reads;
+    bit fresh;
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    scan_mode = 1'b1;
+    wait_cycles(2);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    wait_cycles(8);
+    do
+      @(posedge clk_core);
+    while (next_phase != 0);
+    start = cycle + 1;
+
+    fork
+      begin
+        #0.001;
+        if (stimulus == STIMULUS_RX_SYM) begin
+          rx_held = 1'b1;
+          rx_sym  = 1'b1;
+          repeat (4) @(posedge clk_core);
+          #0.001;
+          rx_sym = 1'b0;
+        end else begin
+          err_valid = 1'b1;
+          err_data  = stray_pattern(1);
+          repeat (2) @(posedge clk_core);
+          #0.001;
+          err_valid = 1'b0;
+        end
+      end
+      begin
+        wait_until(start + offset - 1);
+        #0.001;
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr  = (stimulus == STIMULUS_RX_SYM) ? REG_STATUS : REG_STRAY_COUNT;
+        s_axi_rready  = 1'b1;
+        reads = 0;
+        while (reads < CAPTURE_READS && cycle - start < CAPTURE_SPAN - 1) begin
+          @(negedge clk_core);
+          if (s_axi_rvalid === 1'b1 && cycle >= start) begin
+            fresh = (stimulus == STIMULUS_RX_SYM) ? s_axi_rdata[STATUS_LOCKED] === 1'b1 : s_axi_rdata !== 32'd0;
+            seen[cycle - start] = fresh ? 2 : 1;
+            reads++;
+          end
+        end
+        s_axi_arvalid = 1'b0;
+        s_axi_rready  = 1'b0;
+      end
+    join
+    rx_held = 1'b0;
+  endtask
+
+  // first edge after the stimulus on which a read returned the new value
+  task automatic capture_change_edge(input int stimulus, input string name, output int edge_offset);
+    byte seen [CAPTURE_SPAN];
+    int last_old;
+    int first_new;
+    foreach (seen[d])
+      seen[d] = 0;
+    for (int offset = 0; offset < 3; offset++)
+      capture_poll(stimulus, offset, seen);
+    last_old = -1;
+    first_new = CAPTURE_SPAN;
+    foreach (seen[d]) begin
+      if (seen[d] == 1)
+        last_old = d;
+      if (seen[d] == 2 && d < first_new)
+        first_new = d;
+    end
+    edge_offset = first_new;
+    if (first_new == CAPTURE_SPAN)
+      fail($sformatf("%s in capture: no read returned the new value", name));
+    else if (last_old != first_new - 1)
+      fail($sformatf("%s in capture: reads changed between edges %0d and %0d after the stimulus",
+                     name, last_old, first_new));
+    else
+      note($sformatf("%s in capture: first new value on the read at edge %0d after the stimulus", name, first_new));
+  endtask
+
+  task automatic capture_change_parity();
+    int locked_edge;
+    int stray_edge;
+    capture_change_edge(STIMULUS_RX_SYM, "LOCKED", locked_edge);
+    capture_change_edge(STIMULUS_STRAY, "STRAY_COUNT", stray_edge);
+    if ((locked_edge - stray_edge) % 2 != 0)
+      fail($sformatf("STRAY_COUNT changes on the other edge parity from LOCKED in capture (edges %0d and %0d)",
+                     stray_edge, locked_edge));
     @(negedge clk_core);
     rst_n = 1'b0;
     scan_mode = 1'b0;
