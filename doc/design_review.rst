@@ -16,7 +16,9 @@ specification was written, in a second reading of the plan, or in the
 routed runs and their sign-off. R31 to R35 come from a reading of release
 1.1 ahead of the power work, R36 to R38 from an independent review of the
 clock gates that the power work added (spec 2.6), and R39 and R40 from the
-sign-off of r14.
+sign-off of r14. R41 to R47 come from an independent review of layout
+revision 2 (spec 13) before its first complete ECO run, and R48 to R50
+from a reading of release 1.2 ahead of that ECO.
 
 The findings are listed below.
 
@@ -219,6 +221,56 @@ R40   In r14 four coefficient A_DIN pins routed    serious   The route stage buf
       pins half a macro apart, and the ECO's SRAM            apart, before global routing.
       input buffers were undone with the rounds
       that placed them.
+R41   The revision 2 bench patch was empty, so     serious   The patched bench checks ID       patched bench, all 15 runs
+      the patched bench expected ID 0x0EC1_7A01              0x0EC1_7A02 and judges every      (``signoff/dmt_ec_rev2.toml``)
+      and no run made a sample clip.                         STATUS read against CLIPPED,
+                                                             with clips in the saturate run
+                                                             and driven ones in the reset,
+                                                             restart and align runs.
+R42   The frozen placement check failed on the 60  moderate  The removed gates are excepted    sign-off frozen check of
+      gates removed from the old read data cones,            by name, with the reason, in      revision 2
+      which the frozen table did not list.                   ``signoff/dmt_ec_rev2.toml``.
+R43   Copied cone nets took every load that a      moderate  The stage splits each new net     sign-off electrical check of
+      synthesis buffer had shared out: one net               over 8 loads into groups of at    revision 2 (the first trial
+      drove 10 pins and three drove 9, over the              most 7 behind a buffer (8         failed it on these 4 nets)
+      Liberty fanout of 8.                                   buffers).
+R44   The interface specification did not say at   moderate  A register write takes effect at  patched bench (same-edge
+      which edge a write takes effect or a read              the edge at which bvalid rises,   writes in the saturate run)
+      samples, so a bench could not place a clear            a read samples just before the
+      against the edges at which a clip sets                 edge at which rvalid rises, and
+      CLIPPED, nor knew that a datapath reset                the second set edge is dropped
+      between them drops the second one.                     by a datapath reset in between
+                                                             (interface 2 and 3).
+R45   The stage's report of the new paths missed   minor     Instance names are turned into    rev2 stage reports
+      the read data registers, whose escaped                 patterns for the timer.
+      names the timer did not match.
+R46   Spec 13.2 had a new register take clock and  minor     Spec 13.2 states how the stage    this review
+      reset from one neighbor, which would put a             chooses clock leaf and reset net
+      ninth load on a full reset net, and left               each on its own and buffers full
+      out the buffers on full source nets.                   source nets.
+R47   "ID[7:0] is the layout revision" is untrue   minor     ID[7:0] is named the revision of  this review
+      of releases 1.0 to 1.2, three layouts that             the register map and function
+      all read revision 1.                                   (interface 3).
+R48   The timing summary of release 1.2 read       minor     The clock report reads the SPEF   clock report against sign-off:
+      -0.048 ns (west) and -0.025 ns (north) of              before and after the              70 port figures within 0.5 ps
+      input hold in shift mode at fast, while                constraints. The regenerated
+      sign-off passed at +0.010 ns. The report               summary reads +0.010 and +0.034
+      read the constraints before the parasitics,            ns, and every port figure of
+      so port budgets counted from trees without             both modes and corners agrees
+      wire delay.                                            with sign-off.
+R49   The mutant that inverts the clock of the     moderate  The bench times the change edge   sign-off mutants check; hand
+      counters' event gate survived: the counts              of STRAY_COUNT against LOCKED in  mutants of both
+      change half a clk_core cycle early, inside             scan capture, where the register
+      a clk_half cycle, so no functional read                file samples every clk_core edge
+      shows it.                                              (spec 2.2). It also catches the
+                                                             inverted sample phase.
+R50   Hold at fast (+0.010 ns) and clock pin slew  minor     The ECO adds no clock buffer.     sign-off slack and clocks
+      at typical (146.5 ps) are thin, and an ECO             The new flops take clock leaves   checks of both designs, r18
+      could break them.                                      with room, and each enters its
+                                                             scan chain beside a register of
+                                                             its own domain. Both figures are
+                                                             reported before and after in the
+                                                             r18 record.
 ====  ===========================================  ========  ================================  ==============================
 
 2. Open Items
