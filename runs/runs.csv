@@ -75,3 +75,5 @@ r16-release,clock_tree,63901,8502,51.6,-0.021,-0.033,0.206,,,3.777
 r16-release,global_route,,,,-0.918,-35.316,-0.044,,,3.777
 r16-release,route,64650,8988,51.9,0.079,0.000,-0.178,,0,3.777
 r16-release,signoff,,,51.9,0.079,,0.010,,0,3.777
+r17a-trial1,rev2,,,,0.079,0.000,0.011,,0,3.777
+r17a-trial3,rev2,64985,,52.0,0.079,0.000,0.011,,0,3.777
