@@ -853,9 +853,10 @@ flow's timing ECO stage ``eco``.
 ----------------------------
 
 The cones of the patched netlist hold 252 gates (130 for cln_clipped, 16
-for clipped_q, 50 and 77 for the two read data bits), so the ECO is
-planned at about 260 added cells with the two flops and the repeaters, up
-to 130 removed, none moved or resized, and some 450 nets routed again.
+for clipped_q and 106 for the two read data bits, which share some), so
+the ECO is planned at about 260 added cells with the two flops and the
+repeaters, up to about 106 removed, none moved or resized, and some 450
+nets routed again.
 The trial at global route added 6 buffers on full source nets and found
 4 copied nets over 8 loads, which take about 8 more. The
 sign-off configuration ``signoff/dmt_ec_rev2.toml`` sets its goals from
@@ -867,8 +868,8 @@ Figure          Limit   Basis
 ==============  ======  =============================================
 cells_added     400     252 cone gates, 2 flops, about 5 repeaters,
                         and buffers for fanout
-cells_removed   200     the old read data cones, at most their
-                        127 gates, and fill
+cells_removed   200     the old read data cones, at most about
+                        their 106 gates
 cells_moved     0       every start cell locked
 cells_resized   0       no sizing
 nets_rerouted   1,000   about 450 new or touched nets, doubled for

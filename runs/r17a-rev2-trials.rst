@@ -31,9 +31,9 @@ Trial  Script                    Purpose
 2. Cells and Wires
 ==================
 
-The patched netlist gives cones of 130 gates for cln_clipped, 16 for
-clipped_q, and 50 and 77 for s_axi_rdata[0] and [1]. The stage printed
-the following in trial 2::
+The patched netlist gives cones of 252 gates: 130 for cln_clipped, 16 for
+clipped_q and 106 for s_axi_rdata[0] and [1], which share some. The
+stage printed the following in trial 2::
 
     rev2: u_regs.ar_addr_q\[3\] is full, rev2_split_6 takes rev2_cell_188 B and rev2_cell_173
     rev2: rev2_net_146 had 10 loads, now 2 buffers
