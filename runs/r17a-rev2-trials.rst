@@ -75,9 +75,9 @@ Slow setup             +0.079      +0.079         +0.079
 =====================  ==========  =============  ==================
 
 Trials 2 and 3 ran the same script on the same inputs and differed by
-2 to 3 ps in the flow's hold figures, so the stage's detailed route does
-not repeat exactly. The frozen figures and the removed gates were the
-same.
+2 to 3 ps in the flow's hold figures, with the same cells, frozen figures
+and removed gates. Trial 3 and the release run r18 gave the same DEF, so
+trial 2 is the one that differs; its cause was not found.
 
 4. Sign-off of the Trials
 =========================
