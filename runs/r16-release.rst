@@ -247,3 +247,8 @@ Design review R15 stays open. The wire model was not regenerated (section
 6). The timing summary's own view reads -0.048 ns of hold at the west
 inputs in shift mode at the fast corner, where the sign-off slack check
 passed. No second build of ``d660671`` was run.
+
+The summary's reading was later traced to the clock report, which read
+the constraints before the parasitics. With the SPEF read first, the same
+database gives +0.010 ns at the west inputs, as sign-off does (design
+review R48), and ``doc/timing_summary.txt`` was regenerated from it.

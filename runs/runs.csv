@@ -77,3 +77,7 @@ r16-release,route,64650,8988,51.9,0.079,0.000,-0.178,,0,3.777
 r16-release,signoff,,,51.9,0.079,,0.010,,0,3.777
 r17a-trial1,rev2,,,,0.079,0.000,0.011,,0,3.777
 r17a-trial3,rev2,64985,,52.0,0.079,0.000,0.011,,0,3.777
+r18-release,route,64650,8988,51.9,0.079,0.000,-0.178,,0,3.777
+r18-release,signoff,,,51.9,0.079,,0.010,,0,3.777
+r18-release-rev2,rev2,64985,,52.0,0.079,0.000,0.036,,0,3.777
+r18-release-rev2,signoff,,,52.0,0.079,,0.011,,0,3.777

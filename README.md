@@ -10,25 +10,52 @@ together with a 16-tap correction FIR on the transmit tap, from the receive
 samples. It runs at 141.312 MHz (clk_core) with the on-block clocks clk_half
 and clk_qtr, holds ten 256x64 single-port SRAMs and has AXI4-Lite registers.
 
-**Release 1.2 is signed off.** It is run r16 at commit `d660671`
-(`runs/r16-release.rst`), built from a clean checkout with an empty build
-folder. `make signoff SIGNOFF_FLAGS=--record` printed
-`SIGNOFF PASS dmt_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`,
-the project's own scripts all passed, and `signoff run --release` on the
-same build then printed
-`SIGNOFF PASS dmt_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
-`make views-check` passed on the same build. `signoff/pending` is empty.
-Its workload power is 38.56 mW, against 60.88 mW for release 1.1, from
-clock gates on the ten stores and the counters and from clock trees built
-for power (section Power below). r14 at commit `6350180`
-(`runs/r14-gated-build.rst`) failed sign-off on two electrical counts,
-and r15 was stopped. `signoff` is the tool that signs the block off, and
-only SIGNOFF PASS counts as signed off.
+**Release 1.3 is layout revision 2, a functional ECO on release 1.2.** It
+adds STATUS bit 1, CLIPPED, and reads ID 0x0EC1_7A02 (interface
+specification, section 3; specification, section 13). Its build commit is
+`1197673`, and run r18 built both releases from that commit on a clean
+checkout with an empty build folder (`runs/r18-release.rst`).
+`make signoff SIGNOFF_FLAGS=--record` printed
+`SIGNOFF PASS dmt_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
+and
+`SIGNOFF PASS dmt_ec_rev2: 30 passed; not applicable: rebuilt, levels, faults, record`,
+and the project's own scripts passed on both designs. `signoff run --release`
+on the same build then printed
+`SIGNOFF PASS dmt_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+and `SIGNOFF PASS dmt_ec_rev2: 31 passed; not applicable: rebuilt, levels, faults`,
+each with its record check at 21 of 21. Both releases are signed off.
+`signoff/pending` is empty.
 
-Release 1.1 is run r13 at commit `4c98834` (`runs/r13-release.rst`), at
-60.88 mW. It is rebuilt from its own checkout with an empty build folder:
-`git checkout 4c98834`, then `make signoff SIGNOFF_FLAGS=--record`. Release
-1.0 is run r06 at commit `926d19a` (`runs/r06-release.rst`).
+The ECO is a script on the release 1.2 database. `make` applies the RTL
+and bench patches in `eco/` to a copy in `build/rev2/src`, synthesizes the
+patched RTL with the flow's own script, lists the fan-in cones of the four
+changed registers (`eco/cone.py`), and the stage `rev2` (`eco/rev2.tcl`,
+apart from the flow's timing ECO stage `eco`) copies them into a copy of
+the release 1.2 final database, sweeps the old cones, places the new cells
+in free sites with every start cell locked, routes the touched nets and
+writes GDS, netlist and parasitics to `build/rev2`. Its sign-off
+configuration `signoff/dmt_ec_rev2.toml` includes the same locked limits,
+judges the patched netlist and has a `[frozen]` table on the release 1.2
+database with goals set from the plan (specification, section 13.3).
+
+Release 1.2 is run r16 at commit `d660671` (`runs/r16-release.rst`),
+rebuilt unchanged in r18. 1.3's commit keeps 1.2's RTL, constraints and
+flow scripts as they were, and `make` rebuilds its database exactly:
+r17, a clean build of `d5d5566`, and r18 gave the same `final.def` and
+`final.v` as r16. Release 1.1 is run r13 at commit `4c98834` (`runs/r13-release.rst`),
+rebuilt from its own checkout: `git checkout 4c98834`, then
+`make signoff SIGNOFF_FLAGS=--record`. Release 1.0 is run r06 at commit
+`926d19a` (`runs/r06-release.rst`). `signoff` is the tool that signs the
+block off, and only SIGNOFF PASS counts as signed off.
+
+To rebuild a release, check out its commit into a clean folder with an
+empty build folder and run `make signoff SIGNOFF_FLAGS=--record`. At
+`1197673` or later, that builds release 1.2 in `build/flow` and release 1.3
+in `build/rev2`, and signs off both; `signoff run signoff/dmt_ec.toml
+--release` and `signoff run signoff/dmt_ec_rev2.toml --release` then judge
+each for release.
+
+![Layout of revision 2 (run r18): macros, the new cells and their wires only](runs/rev2_layout.png)
 
 ![Layout of run r16](runs/layout.png)
 
@@ -38,36 +65,43 @@ Release 1.1 is run r13 at commit `4c98834` (`runs/r13-release.rst`), at
 
 Times are at the slow corner (1.08 V, 125 C) with 5% OCV unless marked.
 The targets of the specification are compared below with the measured
-results of both releases.
+results of both releases, each from run r18 at `1197673` unless the row
+names another run. Release 1.2's figures equal r16's.
 
-| Target | Limit | Release 1.2 (r16, `d660671`) | Release 1.1 (r13, `4c98834`) | Status |
+| Target | Limit | Release 1.3, revision 2 | Release 1.2 | Status |
 |---|---|---|---|---|
-| Power on the workload, typical corner | 48.7 mW (20% below 1.1) | 38.56 mW (sign-off power check) | 60.88 mW | met |
-| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | +0.079 ns, no capture clock delayed | +0.038 ns, two capture clocks delayed | met |
-| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | +0.010 at fast ns | +0.051 ns | met |
-| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | at most 2.89 ns at slow and 1.28 ns at fast | 2.73 and 1.22 ns | met |
-| Skew within each domain and per crossing | 0.6 ns | slow: clk_core 0.426, clk_half 0.242, clk_qtr 0.090 ns; crossings 0.078 to 0.353 ns; fast: 0.11 to 0.23 ns | slow: 0.588, 0.564, 0.087 ns; crossings up to 0.527 ns | met |
-| Clock pin slew at the typical corner | 150 ps | 146.5 ps (three LMS registers; sign-off clocks check) | 98.5 ps | met |
-| Port registers near the mean clock arrival, func and shift | sign-off clocks rule, 0.5 ns | met; worst 0.295 ns | met; clk_half 0.467 ns | met |
-| Static IR drop per rail | 2.5% | 0.12% VDD, 0.10% VSS | 0.14% VDD, 0.12% VSS | met |
+| Power on the workload, typical corner | within 1% of 1.2 (38.56 mW); 48.7 mW | 38.60 mW (+0.12% on 1.2's build; sign-off power check) | 38.56 mW | met |
+| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | +0.079 ns | +0.079 ns | met |
+| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | +0.011 (shift, fast); func fast +0.012 ns | +0.010 (shift, fast); func fast +0.012 ns | met |
+| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | at most 2.89 ns at slow and 1.27 ns at fast | at most 2.89 ns at slow and 1.27 ns at fast | met |
+| Skew within each domain and per crossing, slow and fast | 0.6 ns | slow: clk_core 0.426, clk_half 0.240, clk_qtr 0.091 ns; crossings 0.078 to 0.353 ns, the new clk_qtr to clk_half path 0.135 ns; fast: 0.039 to 0.233 ns | slow: 0.426, 0.242, 0.090 ns; crossings 0.078 to 0.353 ns; fast: 0.059 to 0.233 ns | met |
+| Clock pin slew at the typical corner | 150 ps | 146.5 ps | 146.5 ps | met |
+| Port registers near the mean clock arrival, func and shift | sign-off clocks rule, 0.5 ns | worst 0.294 ns | worst 0.295 ns | met |
+| Static IR drop per rail | 2.5% | 0.12% on the worst rail | 0.12% on the worst rail | met |
 | Die area and outline aspect (locked goals) | 3,715,000 to 3,865,000 um2; 1.386 to 1.414 | 3,862,326 um2; 1.390 | the same | met |
-| Utilization of the routed design | 52% within one point | 51.9% (49.7% at placement) | 52.3% | met |
+| Utilization of the routed design | 52% within one point | 52.0% (sign-off placement check) | 51.9% | met |
+| ECO size against the plan (specification, section 13.3) | added 400, removed 200, moved 0, resized 0, rerouted 1,000 | added 272, removed 60, moved 0, resized 0, rerouted 615; frozen check pass | not applicable | met |
 | Replica every 35,328 core cycles (REPLICA_CYCLES) | 35,328 | 35,328 | 35,328 | met |
 | Last tone to replica complete (REPLICA_LATENCY) | 12,000 | 7,835 | 7,835 | met |
 | Receive sample to cleaned sample | 4 clk_qtr cycles | 3 | 3 | met |
-| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,264 mapped without buffers and ties, 60,643 placed | 48,643 and 65,963 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over; worst SRAM input 0.588 ns | met |
+| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,162 mapped without buffers and ties, 64,985 in the final database | 48,264 and 64,768 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | met |
 | Antenna, DRC, LVS, routing, parasitics | no marker | all pass | all pass | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; 28 of 30 and 18 of 20 caught (see Known weaknesses) | 29 of 30 and 18 of 20 | met |
-| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl pass | the same | met |
-| Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.003 ns; abstract check pass | 0.002 ns | met |
-| CI on a clean checkout, empty HOME | about 20 minutes | 920 s (`.ci/run` at `91ad0e8` on a clean clone with an empty HOME, the machine otherwise idle) | 892 s | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; 29 of 30 and 19 of 20 caught | coverage pass; 29 of 30 and 19 of 20 caught | met |
+| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass on the patched netlist; rtl pass on the patched RTL | 24 of 24; equiv pass; rtl pass | met |
+| Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.003 ns; abstract check pass (`make rev2-views-check`) | 0.003 ns; abstract check pass (`make views-check`) | met |
+| CI on a clean checkout, empty HOME | about 20 minutes | 1,067 s (`.ci/run` at `7b70fdb` on a clean clone with an empty HOME, while run r18 used 8 of the 15 cores) | 920 s at `91ad0e8`, machine otherwise idle | met |
 
-Of the project's own scripts in r16, the four-state check, the scan shift
+Of the project's own scripts in r18, the four-state check, the scan shift
 of all 8 chains, the clock report, the floorplan figures and
-check_floorplan passed.
+check_floorplan passed on both designs, in the same make call
+(`runs/r18-release.rst`, section 5).
 
 ## Power
+
+Release 1.3 draws 38.60 mW on the workload, 0.046 mW (0.12%) more than
+release 1.2 on the same build, from its 272 cells and the crossing net.
+The breakdown below is release 1.2's.
 
 The workload power of both releases, by group, is given below. The figures
 come from `scripts/power_breakdown.tcl` on each final database, with the
@@ -161,6 +195,20 @@ not in the database) and a fast SPEF scaled 0.70 of the slow one each
 made it fail without writing its output. A fast SPEF given alone as the
 slow one is not caught.
 
+Revision 2's bench is the same file with `eco/rev2_bench.patch` applied.
+It expects ID 0x0EC1_7A02 and judges every STATUS read against CLIPPED,
+whose clip flags it derives from the locked vectors with the
+interpolator of the specification (section 3.7) and checks against the
+expected cleaned samples. The saturate run clips, and the reset, restart
+and align runs drive full-scale receive samples so that they do. Each of
+its checks was seen to fail on a copy of the revision 2 RTL with one
+fault (a bit never set, a clear that wins over a set, a datapath reset
+that clears the bit, a flag at a rail value, rst_n that leaves it, any
+STATUS write that clears it) and on the revision 1 RTL. The reference
+model gives the clip flag too (`clip_flags`), and its self-test shows
+that a rail value does not mark a clip: the saturate case has two
+unclipped samples exactly at full scale.
+
 | Script | What it checks |
 |---|---|
 | `scripts/xcheck.sh` | Four-state Icarus simulation: no control output unknown after reset (RTL or netlist) |
@@ -175,6 +223,8 @@ slow one is not caught.
 | `scripts/clock_tree_checks.tcl` | Insertion, skew, slack, port windows and clock pin slew after the tree stage, func and shift |
 | `scripts/check_views.tcl` | Worst port slack of each interface in the Liberty models against flat timing, slow and fast, func and shift |
 | `scripts/check_lef.py` | Abstract pin sides, obstructions, supply pins and free TopMetal2 |
+| `eco/cone.py` | Fan-in cones of the changed registers in the patched netlist; fails on a register missing from either design or an undriven net |
+| `eco/rev2_image.tcl` | Picture of revision 2 with only the macros, the new cells and their wires (`runs/rev2_layout.png`) |
 | `scripts/power_breakdown.tcl` | Workload power of a database by group and unit, with the sign-off check's activity; fails on missing activity, groups or unclassified clock buffers |
 
 The design is flat, so flat timing across a hierarchy does not apply.
@@ -187,6 +237,8 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | `doc/interface.rst` | Ports, port timing, registers and the outcome where requests meet |
 | `doc/integration.rst` | What chip integration must provide |
 | `doc/design_review.rst` | Review findings, their fixes and the tests that cover them |
+| `doc/timing_summary.txt`, `doc/timing_summary_rev2.txt` | Generated timing summaries of release 1.2 (r16) and release 1.3 (r18) |
+| `eco/` | Revision 2: RTL and bench patches, the cone extraction, the ECO stage and its layout picture |
 | `runs/` | Table of runs (`runs.csv`), a record of each run that decided something, sign-off figures (`signoff.csv`) |
 
 ## Building and testing
@@ -198,11 +250,14 @@ build folder. Runs are pinned to 8 threads.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-tests, vector check, own checks on their bad cases, four-state check, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command: model self-tests, vector check, own checks on their bad cases, four-state check, sign-off of lock, design, bench, coverage and mutants, the patched revision 2 with its four-state check and its own configuration's lock, design and bench checks, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make place`, `make cts`, `make route`, `make finish` | Flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at slow, typical and fast and for shift, netlist, SPEF, SDC |
 | `make views-check`, `make views-check-fails` | The view checks, and the same checks on a model without one arc and on a broken abstract |
-| `make signoff` | Builds every stage as needed, runs `signoff run signoff/dmt_ec.toml` and the project's own checks |
+| `make signoff` | Builds every stage of release 1.2 and the revision 2 ECO as needed, runs `signoff run` on `signoff/dmt_ec.toml` and `signoff/dmt_ec_rev2.toml` side by side, and the project's own checks on both designs |
+| `make rev2` | The revision 2 ECO: patched copy in `build/rev2/src`, its synthesis, the cones (`eco/cone.py`) and the stage `rev2` on the release 1.2 database |
+| `make rev2-views`, `make rev2-views-check` | Hand-off views of revision 2 in `build/rev2/views`, and their checks |
+| `make rev2-bench` | Lock, design, bench, coverage and mutants of revision 2 |
 | `make vectors` | Regenerates the test vectors from the reference model |
 | `make power-breakdown` | Power by group and unit of `build/flow/final.odb` from the last sign-off run's SPEF and activity |
 
@@ -235,7 +290,10 @@ build folder. Runs are pinned to 8 threads.
   together they cost about 12 uW per store on the workload, and removing
   them changes the LMS's rules for open coefficients
   (`runs/r16-release.rst`).
-* Only one build passed for each release: r13 for 1.1 and r16 for 1.2.
+* Release 1.1 has one passing build (r13). Release 1.2 passed in r16 and
+  again in r18, and release 1.3 in r18 only (trial 3 of
+  `runs/r17a-rev2-trials.rst` passed every check but the record, since it
+  ran without `--record`).
 * Clock pin slew at typical is 146.5 ps against 150 ps in r16, on three
   LMS registers whose leaf net was routed round a coefficient store
   (0.246 ns at slow). The mend rounds buffered them and were undone for
@@ -253,19 +311,27 @@ build folder. Runs are pinned to 8 threads.
   34,000. The engine's complex multiplier, the FIR and the interpolator
   are the largest parts. The planned count is 68,000, and the sign-off
   size check passes.
-* Four mutants survive in r16 (28 of 30 and 18 of 20 caught). Three are
-  those of r13: u_counters.elapsed_load[1] stuck at 1 (a flag of a 32-bit
-  latency counter that needs 2^32 cycles), the counters' sampling phase,
-  which changes no value that the specification fixes, and
-  u_lms.c_valid_q stuck at 1 on product_low_q, which is equivalent to the
-  design (read_valid_q is c_valid_q one cycle later, so the accumulator
-  reads the same product with or without it). The new one inverts the
-  clock of the counters' event gate: the counts then change half a cycle
-  earlier, which the register file, reading them in a later cycle, cannot
-  show. The bench is locked in this release, so no test was added for it.
-* The timing summary's own view of shift mode at the fast corner reads
-  -0.048 ns of hold at the west inputs and -0.025 ns at the north inputs
-  (r13: +0.118 and +0.119 ns), while the sign-off slack check, which
-  times the same ports against the specification's budgets, passed in
-  both modes at every corner. Why the two views differ for these ports
-  was not found.
+* Two mutants survive in r18 in both designs: u_counters.elapsed_load[1]
+  stuck at 1 (a flag of a 32-bit latency counter that needs 2^32 cycles)
+  and u_lms.c_valid_q stuck at 1 on product_low_q, which is equivalent to
+  the design (read_valid_q is c_valid_q one cycle later, so the
+  accumulator reads the same product with or without it). The inverted
+  clock of the counters' event gate and the inverted sampling phase, which
+  survived in r16, are now caught by a bench check in scan capture, where
+  the register file samples every clk_core edge (design review R49). The
+  check takes the read latency of LOCKED and of the counts as equal,
+  which the interface specification does not state.
+* The rev2 stage did not repeat exactly once: of three runs of the same
+  script on the same inputs, trial 3 and r18 gave the same DEF, while
+  trial 2 differed by 2 to 3 ps in the flow's hold figures, with the same
+  cells, frozen figures and removed gates (`runs/r17a-rev2-trials.rst`).
+  The cause was not found.
+* The frozen table of revision 2 excepts the 60 removed gates by name.
+  The names come from release 1.2's netlist, so a rebuilt 1.2 with other
+  gate names would fail the frozen check until the list is renewed.
+* The scan shift of revision 2 traces its chain lengths from the netlist
+  only, since the flow's chain report is that of release 1.2 (chains 6
+  and 7 are one flop longer).
+* The revision 2 bench aims its same-edge writes of 1 by a write latency
+  measured at run time, and finds the first cycle after a datapath reset
+  from tone_ready, not from an edge that the specification gives.
