@@ -232,7 +232,7 @@ ci-flow: flow-checks check-floorplan check-floorplan-fails
 # Function and own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: bench model-test vectors vectors-check check-scripts xcheck rev2-ci ci
+.PHONY: bench model-test vectors vectors-check check-scripts xcheck ci
 
 # Lock, design, bench, coverage and mutants
 bench:
@@ -254,13 +254,7 @@ check-scripts:
 xcheck:
 	scripts/xcheck.sh
 
-# Revision 2 in CI: the patched RTL and bench, their four-state check, and
-# the design and bench checks of its own configuration
-rev2-ci: rev2-src
-	scripts/xcheck.sh --design $(REV2_ANCHOR) --out build/checks/rev2/xcheck_rtl
-	$(SIGNOFF) run $(REV2_CONFIG) --only lock,design,bench -j 8
-
-ci: model-test vectors-check check-scripts xcheck bench rev2-ci ci-flow early
+ci: model-test vectors-check check-scripts xcheck bench ci-flow early
 
 # ----------------------------------------------------------------------------
 # Power breakdown
@@ -286,125 +280,21 @@ power-breakdown:
 	@cat $(BREAKDOWN_REPORT)
 
 # ----------------------------------------------------------------------------
-# Layout revision 2: functional ECO on the release 1.2 database
-# ----------------------------------------------------------------------------
-
-.PHONY: rev2-src rev2-synth rev2 rev2-views rev2-views-check rev2-bench
-
-# The patches apply to copies, so that the frozen design keeps its own
-# sources and rebuilds exactly.
-REV2_DIR      := build/rev2
-REV2_SRC      := $(REV2_DIR)/src
-REV2_PATCHES  := eco/rev2_rtl.patch eco/rev2_bench.patch
-REV2_CONFIG   := signoff/dmt_ec_rev2.toml
-REV2_RTL      := $(addprefix $(REV2_SRC)/,$(RTL_FILES))
-REV2_VIEWS    := $(REV2_DIR)/views
-REV2_ANCHOR   := $(REV2_SRC)/design.json
-
-rev2-src: $(REV2_ANCHOR)
-
-$(REV2_ANCHOR): $(RTL_FILES) tb/tb_dmt_ec.sv $(DESIGN_JSON) $(REV2_PATCHES) eco/design_json.py
-	rm -rf $(REV2_SRC)
-	mkdir -p $(REV2_SRC)
-	cp --parents $(RTL_FILES) tb/tb_dmt_ec.sv $(REV2_SRC)/
-	cd $(REV2_SRC) && for patch in $(REV2_PATCHES); do patch -s -p1 < $(CURDIR)/$$patch; done
-	python3 eco/design_json.py $(DESIGN_JSON) $(REV2_SRC) > $@
-
-rev2-bench: $(REV2_ANCHOR)
-	$(SIGNOFF) run $(REV2_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-
-$(REV2_DIR)/synth.v: $(REV2_ANCHOR) flow/synth.tcl scripts/store_registers.tcl $(SETUP)
-	@mkdir -p $(REV2_DIR)/logs
-	RTL_FILES="$(REV2_RTL)" SYNTH_NETLIST=$@ $(YOSYS) -c flow/synth.tcl > $(REV2_DIR)/logs/synth.log 2>&1 \
-	    || { tail -40 $(REV2_DIR)/logs/synth.log; exit 1; }
-	@cat $(REV2_DIR)/reports/synth_cells.txt
-
-rev2-synth: $(REV2_DIR)/synth.v
-
-# Cones of the changed registers, against the release 1.2 netlist. The
-# read data registers of ID and STATUS bits 0 and 1 change their next
-# state, and the new registers are found by name.
-REV2_CHANGED := 's_axi_rdata[0]' 's_axi_rdata[1]'
-
-$(REV2_DIR)/cone.tcl: $(REV2_DIR)/synth.v $(FLOW_DIR)/final.v eco/cone.py
-	$(YOSYS) -q -p "read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
-	    read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib; \
-	    read_verilog $(REV2_DIR)/synth.v; hierarchy -top dmt_ec; write_json $(REV2_DIR)/synth.json"
-	python3 eco/cone.py --json $(REV2_DIR)/synth.json --layout-netlist $(FLOW_DIR)/final.v \
-	    --changed $(REV2_CHANGED) --output $@
-
-# The stage is named rev2, apart from the flow's timing ECO stage eco
-$(STAMPS)/rev2.sha256: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef \
-        $(REV2_DIR)/cone.tcl eco/rev2.tcl flow/report.tcl flow/stream_gds.py $(SETUP) $(FLOW_SDC) FORCE
-	@$(STAMP)
-$(REV2_DIR)/final.odb $(REV2_DIR)/final.def $(REV2_DIR)/final.v $(REV2_DIR)/final.gds &: $(STAMPS)/rev2.sha256
-	@mkdir -p $(REV2_DIR)/logs
-	$(OPENROAD) eco/rev2.tcl > $(REV2_DIR)/logs/rev2.log 2>&1 || { tail -40 $(REV2_DIR)/logs/rev2.log; exit 1; }
-	@cat $(REV2_DIR)/reports/rev2_figures.txt
-
-rev2: $(REV2_DIR)/final.odb
-
-# Hand-off views of revision 2, by the flow's own view script
-REV2_VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(REV2_VIEWS)/dmt_ec_$(corner).spef)
-REV2_VIEW_FILES := $(addprefix $(REV2_VIEWS)/dmt_ec, .gds .lef .v) $(REV2_VIEW_SPEFS) \
-                   $(foreach model,$(VIEW_MODELS),$(REV2_VIEWS)/dmt_ec_$(model).lib $(REV2_VIEWS)/dmt_ec_$(model)_insertion.tcl) \
-                   $(addprefix $(REV2_VIEWS)/,$(notdir $(VIEW_SDC)))
-REV2_VIEW_ENV = VIEW_ODB=$(REV2_DIR)/final.odb VIEWS_DIR=$(REV2_VIEWS)
-REV2_LOGS := $(REV2_DIR)/logs
-
-rev2-views: $(REV2_VIEW_FILES)
-
-$(REV2_VIEWS)/dmt_ec.lef $(REV2_VIEW_SPEFS) &: $(REV2_DIR)/final.odb flow/views.tcl flow/report.tcl
-	@mkdir -p $(REV2_VIEWS) $(REV2_LOGS)
-	$(REV2_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(REV2_LOGS)/views.log 2>&1 || { tail -40 $(REV2_LOGS)/views.log; exit 1; }
-
-$(REV2_VIEWS)/dmt_ec_%.lib $(REV2_VIEWS)/dmt_ec_%_insertion.tcl: $(REV2_DIR)/final.odb $(REV2_VIEW_SPEFS) flow/views.tcl $(MODE_SDC)
-	VIEW_MODEL=$* VIEW_STEP=measure $(REV2_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(REV2_LOGS)/views_$*_measure.log 2>&1 \
-	    || { tail -40 $(REV2_LOGS)/views_$*_measure.log; exit 1; }
-	$(if $(filter shift_%,$*),,VIEW_MODEL=$* VIEW_STEP=clocks $(REV2_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(REV2_LOGS)/views_$*_clocks.log 2>&1 \
-	    || { tail -40 $(REV2_LOGS)/views_$*_clocks.log; exit 1; })
-	VIEW_MODEL=$* VIEW_STEP=ports $(REV2_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(REV2_LOGS)/views_$*.log 2>&1 \
-	    || { tail -40 $(REV2_LOGS)/views_$*.log; exit 1; }
-
-$(REV2_VIEWS)/dmt_ec.gds: $(REV2_DIR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(REV2_VIEWS)/dmt_ec.v: $(REV2_DIR)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(REV2_VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-rev2-views-check: $(REV2_VIEW_FILES)
-	VIEWS_ODB=$(REV2_DIR)/final.odb VIEWS_DIR=$(REV2_VIEWS) VIEWS_NETLIST=$(REV2_VIEWS)/dmt_ec.v \
-	    VIEWS_WORK=build/checks/rev2/views openroad -no_init -no_splash -exit scripts/check_views.tcl
-	openroad -python -no_init -exit scripts/check_lef.py $(REV2_VIEWS)/dmt_ec.lef $(REV2_DIR)/final.odb
-
-# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff clean
 
-# Every check runs on both designs, release 1.2 and revision 2, and the
-# target fails when any of them fails. The two sign-off runs go side by
-# side. A run that renews runs/signoff.csv passes SIGNOFF_FLAGS=--record.
+# The sign-off run and the project's own checks on the final design; the
+# target fails when any of them fails. A run that renews runs/signoff.csv
+# passes SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
-REV2_CHECKS := build/checks/rev2
 
-signoff: views rev2-views
+signoff: views
 	@status=0; \
-	$(SIGNOFF) run $(REV2_CONFIG) -j 8 $(SIGNOFF_FLAGS) > $(REV2_LOGS)/signoff.log 2>&1 & rev2_job=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	wait $$rev2_job || status=1; \
-	cat $(REV2_LOGS)/signoff.log; \
 	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then \
-	    for name in dmt_ec dmt_ec_rev2; do \
-	        grep -q "^$$name," runs/signoff.csv || { echo "make signoff: runs/signoff.csv has no rows of $$name"; status=1; }; \
-	    done; \
+	    grep -q "^dmt_ec," runs/signoff.csv || { echo "make signoff: runs/signoff.csv has no rows of dmt_ec"; status=1; }; \
 	fi; \
 	scripts/xcheck.sh $(FLOW_DIR)/final.v || status=1; \
 	scripts/scan_shift.sh $(FLOW_DIR)/final.v || status=1; \
@@ -414,17 +304,8 @@ signoff: views rev2-views
 	FLOORPLAN_ODB=$(FLOW_DIR)/final.odb \
 	    openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl || status=1; \
 	openroad -python -no_init -exit scripts/check_floorplan.py $(FLOW_DIR)/final.odb --routed || status=1; \
-	echo "make signoff: own checks of revision 2"; \
-	scripts/xcheck.sh --design $(REV2_ANCHOR) --out $(REV2_CHECKS)/xcheck $(REV2_DIR)/final.v || status=1; \
-	scripts/scan_shift.sh --report none --out $(REV2_CHECKS)/scan_shift $(REV2_DIR)/final.v || status=1; \
-	CLOCK_ODB=$(REV2_DIR)/final.odb CLOCK_WORK=$(REV2_CHECKS)/clock_report \
-	CLOCK_SPEF_SLOW=$(REV2_VIEWS)/dmt_ec_slow.spef CLOCK_SPEF_FAST=$(REV2_VIEWS)/dmt_ec_fast.spef \
-	    openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
-	FLOORPLAN_ODB=$(REV2_DIR)/final.odb FLOORPLAN_REPORT=$(REV2_CHECKS)/floorplan_figures.txt \
-	    openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl || status=1; \
-	openroad -python -no_init -exit scripts/check_floorplan.py $(REV2_DIR)/final.odb --routed || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
 clean:
-	rm -rf $(FLOW_DIR) $(STAMPS) $(VIEWS) $(REV2_DIR)
+	rm -rf $(FLOW_DIR) $(STAMPS) $(VIEWS)

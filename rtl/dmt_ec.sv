@@ -153,6 +153,7 @@ module dmt_ec
   logic                   interp_clear;
   logic [15:0]            replica_data;
   logic [15:0]            fir_data;
+  logic                   cln_clipped;
 
   // Store ports
   logic        coef0_req;
@@ -366,6 +367,7 @@ module dmt_ec
     .engine_busy     (engine_busy),
     .locked          (locked),
     .datapath_reset  (datapath_reset),
+    .cln_clipped     (cln_clipped),
     .host_req        (host_req),
     .host_write      (host_write),
     .host_index      (host_index),
@@ -648,6 +650,7 @@ module dmt_ec
     .rx_sym       (rx_sym),
     .cln_data     (cln_data),
     .cln_sym      (cln_sym),
+    .cln_clipped  (cln_clipped),
     .replica_data (replica_data),
     .fir_data     (fir_data),
     .rx_sym_q     (rx_sym_q)

@@ -20,7 +20,7 @@ package ec_pkg;
   parameter logic [1:0] PHASE_3 = 2'd3;
 
   // Register reset values
-  parameter logic [31:0] BLOCK_ID   = 32'h0EC1_7A01;
+  parameter logic [31:0] BLOCK_ID   = 32'h0EC1_7A02;
   parameter logic [4:0]  STEP_RESET = 5'd4;
 
 endpackage

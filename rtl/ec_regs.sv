@@ -53,6 +53,7 @@ module ec_regs
   input  logic                     engine_busy,
   input  logic                     locked,
   input  logic                     datapath_reset,
+  input  logic                     cln_clipped,
 
   // Coefficient window handshake
   output logic                     host_req,
@@ -117,6 +118,8 @@ module ec_regs
   logic        write_is_host;
   logic        read_is_host;
   logic        align_error_q;
+  logic        clipped_q;
+  logic        status_clear;
 
   logic        config_enable;
   logic        config_clock;
@@ -269,7 +272,7 @@ module ec_regs
     case (ar_addr_q)
       ADDR_ID:         read_value = BLOCK_ID;
       ADDR_CTRL:       read_value = {19'd0, ctrl_step, 6'd0, ctrl_restart, ctrl_adapt};
-      ADDR_STATUS:     read_value = {21'd0, datapath_reset, locked, engine_busy, 7'd0, align_error_q};
+      ADDR_STATUS:     read_value = {21'd0, datapath_reset, locked, engine_busy, 6'd0, clipped_q, align_error_q};
       ADDR_FIR_TAPS:   read_value = FIR_TAPS;
       ADDR_MISS:       read_value = miss_count;
       ADDR_LATE:       read_value = late_count;
@@ -317,17 +320,27 @@ module ec_regs
     endcase
   end
 
-  // A new alignment error wins over a clear in the same cycle
+  assign status_clear = exec_write & (aw_addr_q == ADDR_STATUS);
+
+  // A new alignment error or clip wins over a clear in the same cycle.
+  // cln_clipped is a clk_qtr register, so each clip is seen at two
+  // clk_half edges, and setting the bit twice changes nothing.
   always_ff @(posedge clk_half or negedge sys_half_rst_n) begin
     if (!sys_half_rst_n) begin
       counter_clear <= 7'd0;
       align_error_q <= 1'b0;
+      clipped_q     <= 1'b0;
     end else begin
       counter_clear <= exec_write ? clear_select : 7'd0;
       if (align_error) begin
         align_error_q <= 1'b1;
-      end else if (exec_write && aw_addr_q == ADDR_STATUS && w_data_q[0]) begin
+      end else if (status_clear && w_data_q[0]) begin
         align_error_q <= 1'b0;
+      end
+      if (cln_clipped) begin
+        clipped_q <= 1'b1;
+      end else if (status_clear && w_data_q[1]) begin
+        clipped_q <= 1'b0;
       end
     end
   end

@@ -11,6 +11,7 @@ module ec_subtract (
   input  logic        rx_sym,
   output logic [15:0] cln_data,
   output logic        cln_sym,
+  output logic        cln_clipped,
 
   // Replica and correction
   input  logic [15:0] replica_data,
@@ -23,6 +24,7 @@ module ec_subtract (
   logic [1:0]  sym_delay;
   logic [17:0] difference;
   logic [15:0] cleaned;
+  logic        clipping;
 
   // Port registers and alignment delay
   always_ff @(posedge clk_qtr or negedge dp_qtr_rst_n) begin
@@ -46,8 +48,10 @@ module ec_subtract (
                     - {{2{replica_data[15]}}, replica_data}
                     - {{2{fir_data[15]}}, fir_data};
 
+  assign clipping = difference[17:15] != 3'b000 && difference[17:15] != 3'b111;
+
   always_comb begin
-    if (difference[17:15] == 3'b000 || difference[17:15] == 3'b111) begin
+    if (!clipping) begin
       cleaned = difference[15:0];
     end else if (difference[17]) begin
       cleaned = 16'h8000;
@@ -59,11 +63,13 @@ module ec_subtract (
   // Output register
   always_ff @(posedge clk_qtr or negedge dp_qtr_rst_n) begin
     if (!dp_qtr_rst_n) begin
-      cln_data <= '0;
-      cln_sym  <= 1'b0;
+      cln_data    <= '0;
+      cln_sym     <= 1'b0;
+      cln_clipped <= 1'b0;
     end else begin
-      cln_data <= cleaned;
-      cln_sym  <= sym_delay[1];
+      cln_data    <= cleaned;
+      cln_sym     <= sym_delay[1];
+      cln_clipped <= clipping;
     end
   end
 
