@@ -127,9 +127,9 @@ set_multicycle_path -hold 1 -from $replica_words -to $played_words
 # Reset
 # ----------------------------------------------------------------------------
 
-# rst_n asserts asynchronously and its release is synchronized on clk_core,
-# so the port has no clock. Its path to the reset pins keeps a bound of one
-# clk_core period and no hold check.
+# rst_n is asynchronous and reaches only the first stage of the clk_core
+# synchronizer, which every reset assertion and release follows. The port
+# has no clock, so its path keeps a bound of one clk_core period and no
+# hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-# rst_n release goes through a synchronizer, so no hold check applies
 set_false_path -hold -from [get_ports rst_n]

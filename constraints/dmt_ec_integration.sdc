@@ -156,7 +156,7 @@ set_input_delay -clock clk_core -min $insertion(clk_core) [get_ports div_align]
 # Reset
 # ----------------------------------------------------------------------------
 
-# rst_n asserts asynchronously and the block synchronizes its release
+# rst_n is asynchronous and the block synchronizes it on clk_core
 set_false_path -from [get_ports rst_n]
 
 } else {

@@ -39,8 +39,9 @@ module ec_clock_reset (
   logic       sys_clear_n;
   logic       restart_q;
   logic       datapath_ok;
-  logic       dp_clear_n_q;
-  logic       dp_clear_n;
+  logic       dp_request_q;
+  logic       reset_seen_q;
+  logic       core_assert_edge;
   logic       sys_release_q;
   logic       dp_release_q;
   logic       sys_core_held_q;
@@ -114,22 +115,23 @@ module ec_clock_reset (
   assign odd_entry      = phase_next[0] & ~phase_q[0];
   assign release_window = phase_next == 2'd3;
   assign aligned_edge   = (phase_q == 2'd3) & (phase_next == 2'd0);
+  assign core_assert_edge = (phase_q == 2'd0) & (phase_next == 2'd1);
 
   // --------------------------------------------------------------------------
   // Reset sources
   // --------------------------------------------------------------------------
 
+  // rst_n is synchronized for assertion as well as release, so that every
+  // reset asserts at a clock edge. clk_core runs while rst_n is asserted.
   ec_sync u_reset_sync (
-    .clk   (core_clock),
-    .rst_n (rst_n),
-    .d     (1'b1),
-    .q     (sync_rst_n)
+    .clk (core_clock),
+    .d   (rst_n),
+    .q   (sync_rst_n)
   );
 
-  // Internal clears follow rst_n in shift mode, because the synchronizer
-  // and the clear register are scan cells that toggle while shifting.
+  // The clear follows rst_n in shift mode, because the synchronizer is a
+  // scan chain segment that toggles while shifting.
   assign sys_clear_n = scan_mode ? rst_n : sync_rst_n;
-  assign dp_clear_n  = scan_mode ? rst_n : dp_clear_n_q;
 
   // CTRL.RESTART is sampled at the end of phase 0 or 2
   always_ff @(posedge core_clock or negedge sys_clear_n) begin
@@ -142,32 +144,36 @@ module ec_clock_reset (
 
   assign datapath_ok = ~restart_q & ~misaligned;
 
-  always_ff @(posedge core_clock or negedge sys_clear_n) begin
-    if (!sys_clear_n) begin
-      dp_clear_n_q <= 1'b0;
-    end else begin
-      dp_clear_n_q <= datapath_ok;
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Release requests
   // --------------------------------------------------------------------------
 
-  // Set only when phase 3 is entered or held, so that the clk_half and
-  // clk_qtr reset registers first see them at the aligned edge.
+  // The release flags change only when phase 3 is entered or held, so that
+  // the domain reset registers see a change first at the aligned edge, in
+  // both directions. They stay low until an aligned edge has passed after
+  // the clear, because a short clear may otherwise end before any domain
+  // reset register has seen it. A datapath reset request while the
+  // datapath runs is kept until an aligned edge has seen dp_release_q low,
+  // because an out-of-phase div_align lasts one cycle and may fall outside
+  // phase 3.
   always_ff @(posedge core_clock or negedge sys_clear_n) begin
     if (!sys_clear_n) begin
+      reset_seen_q  <= 1'b0;
       sys_release_q <= 1'b0;
       dp_release_q  <= 1'b0;
+      dp_request_q  <= 1'b0;
     end else begin
-      if (release_window) begin
-        sys_release_q <= 1'b1;
+      if (aligned_edge) begin
+        reset_seen_q <= 1'b1;
       end
-      if (!datapath_ok) begin
-        dp_release_q <= 1'b0;
-      end else if (release_window) begin
-        dp_release_q <= 1'b1;
+      if (release_window && reset_seen_q) begin
+        sys_release_q <= 1'b1;
+        dp_release_q  <= datapath_ok & ~dp_request_q;
+      end
+      if (aligned_edge && !dp_release_q) begin
+        dp_request_q <= 1'b0;
+      end else if (!datapath_ok && dp_release_q) begin
+        dp_request_q <= 1'b1;
       end
     end
   end
@@ -176,10 +182,13 @@ module ec_clock_reset (
   // Domain reset registers
   // --------------------------------------------------------------------------
 
-  // These registers store 1 in reset and drive the outputs inverted. When
-  // rst_n is low from power-up the first clock edge sets them, so every reset
-  // output falls once and also clears flip-flops behind a closed clock gate
-  // in simulation.
+  // These registers store 1 in reset and drive the outputs inverted. Only
+  // the clk_core system reset register is set by the synchronized clear,
+  // because the phase counter needs it in reset. The others assert at an
+  // edge of their own clock: clk_half and clk_qtr at the aligned edge, and
+  // the clk_core datapath reset at the start of phase 1, so that clk_core
+  // registers read by clk_half and clk_qtr registers keep the phase rules
+  // of their crossings. All release at the aligned edge.
   always_ff @(posedge core_clock or negedge sys_clear_n) begin
     if (!sys_clear_n) begin
       sys_core_held_q <= 1'b1;
@@ -188,36 +197,24 @@ module ec_clock_reset (
     end
   end
 
-  always_ff @(posedge half_clock or negedge sys_clear_n) begin
-    if (!sys_clear_n) begin
-      sys_half_held_q <= 1'b1;
-    end else begin
-      sys_half_held_q <= ~sys_release_q;
-    end
+  always_ff @(posedge half_clock) begin
+    sys_half_held_q <= ~sys_release_q;
   end
 
-  always_ff @(posedge core_clock or negedge dp_clear_n) begin
-    if (!dp_clear_n) begin
+  always_ff @(posedge core_clock) begin
+    if (core_assert_edge && !dp_release_q) begin
       dp_core_held_q <= 1'b1;
-    end else if (aligned_edge) begin
-      dp_core_held_q <= ~dp_release_q;
+    end else if (aligned_edge && dp_release_q) begin
+      dp_core_held_q <= 1'b0;
     end
   end
 
-  always_ff @(posedge half_clock or negedge dp_clear_n) begin
-    if (!dp_clear_n) begin
-      dp_half_held_q <= 1'b1;
-    end else begin
-      dp_half_held_q <= ~dp_release_q;
-    end
+  always_ff @(posedge half_clock) begin
+    dp_half_held_q <= ~dp_release_q;
   end
 
-  always_ff @(posedge qtr_clock or negedge dp_clear_n) begin
-    if (!dp_clear_n) begin
-      dp_qtr_held_q <= 1'b1;
-    end else begin
-      dp_qtr_held_q <= ~dp_release_q;
-    end
+  always_ff @(posedge qtr_clock) begin
+    dp_qtr_held_q <= ~dp_release_q;
   end
 
   // Shift mode bypass

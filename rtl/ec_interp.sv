@@ -344,11 +344,11 @@ module ec_interp (
   // Output register
   // --------------------------------------------------------------------------
 
-  // The reader plays zeros for at least a symbol after every break in
-  // tracking, so the interpolator is cleared by forcing its output to zero
-  // until those zeros have pushed the old samples out of both stages (at
-  // most 30 frames plus 10 stage 2 loads). This avoids a clear on all 640
-  // stream registers.
+  // An unexpected rx_sym clears the interpolator, and the reader then plays
+  // zeros for at least a symbol. The clear forces the output to zero until
+  // those zeros have pushed the old samples out of both stages (at most 30
+  // frames plus 10 stage 2 loads), which avoids a clear on all 640 stream
+  // registers. A missing rx_sym clears nothing.
   always_ff @(posedge clk_qtr or negedge dp_qtr_rst_n) begin
     if (!dp_qtr_rst_n) begin
       clear_count <= '0;

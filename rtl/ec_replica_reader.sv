@@ -374,7 +374,7 @@ module ec_replica_reader
         played_data <= source_active ? lane_sample : 16'd0;
       end
       played_load  <= (count[3:2] == 2'd3) && !track_break;
-      interp_clear <= track_break;
+      interp_clear <= sym_seen && !expected;
     end
   end
 

@@ -43,10 +43,10 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 # =============================================================================
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n asserts asynchronously and its release is synchronized by u_clock_reset.u_reset_sync"
+reason = "rst_n is synchronized on clk_core by u_clock_reset.u_reset_sync for assertion and release, and every reset follows the synchronizer"
 
 [[crossing]]
 scheme = "other"
