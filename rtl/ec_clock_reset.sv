@@ -110,7 +110,7 @@ module ec_clock_reset (
   end
 
   // Phase events
-  assign in_reset       = sys_core_held_q;
+  assign in_reset       = ~sys_clear_n | (sys_core_held_q & ~sys_release_q);
   assign misaligned     = align_q & (target_q != 2'd0) & ~in_reset;
   assign odd_entry      = phase_next[0] & ~phase_q[0];
   assign release_window = phase_next == 2'd3;
@@ -150,31 +150,29 @@ module ec_clock_reset (
 
   // The release flags change only when phase 3 is entered or held, so that
   // the domain reset registers see a change first at the aligned edge, in
-  // both directions. They stay low until an aligned edge has passed after
-  // the clear, because a short clear may otherwise end before any domain
-  // reset register has seen it. A datapath reset request while the
-  // datapath runs is kept until an aligned edge has seen dp_release_q low,
-  // because an out-of-phase div_align lasts one cycle and may fall outside
-  // phase 3.
-  always_ff @(posedge core_clock or negedge sys_clear_n) begin
+  // both directions, and the clk_core registers that the other domains
+  // read keep the phase rules of their crossings. They stay low until one
+  // aligned edge has passed after the clear, because a short clear may
+  // otherwise end before a domain reset register has seen it. A datapath
+  // reset request while the datapath runs is kept until an aligned edge
+  // has seen dp_release_q low, because an out-of-phase div_align lasts one
+  // cycle and may fall outside phase 3.
+  always_ff @(posedge core_clock) begin
     if (!sys_clear_n) begin
-      reset_seen_q  <= 1'b0;
-      sys_release_q <= 1'b0;
-      dp_release_q  <= 1'b0;
-      dp_request_q  <= 1'b0;
-    end else begin
-      if (aligned_edge) begin
-        reset_seen_q <= 1'b1;
-      end
-      if (release_window && reset_seen_q) begin
-        sys_release_q <= 1'b1;
-        dp_release_q  <= datapath_ok & ~dp_request_q;
-      end
-      if (aligned_edge && !dp_release_q) begin
-        dp_request_q <= 1'b0;
-      end else if (!datapath_ok && dp_release_q) begin
-        dp_request_q <= 1'b1;
-      end
+      reset_seen_q <= 1'b0;
+    end else if (aligned_edge) begin
+      reset_seen_q <= 1'b1;
+    end
+
+    if (release_window) begin
+      sys_release_q <= sys_clear_n & reset_seen_q;
+      dp_release_q  <= sys_clear_n & reset_seen_q & datapath_ok & ~dp_request_q;
+    end
+
+    if (!sys_clear_n || (aligned_edge && !dp_release_q)) begin
+      dp_request_q <= 1'b0;
+    end else if (!datapath_ok && dp_release_q) begin
+      dp_request_q <= 1'b1;
     end
   end
 
@@ -182,18 +180,16 @@ module ec_clock_reset (
   // Domain reset registers
   // --------------------------------------------------------------------------
 
-  // These registers store 1 in reset and drive the outputs inverted. Only
-  // the clk_core system reset register is set by the synchronized clear,
-  // because the phase counter needs it in reset. The others assert at an
-  // edge of their own clock: clk_half and clk_qtr at the aligned edge, and
-  // the clk_core datapath reset at the start of phase 1, so that clk_core
-  // registers read by clk_half and clk_qtr registers keep the phase rules
-  // of their crossings. All release at the aligned edge.
-  always_ff @(posedge core_clock or negedge sys_clear_n) begin
-    if (!sys_clear_n) begin
+  // These registers store 1 in reset and drive the outputs inverted. The
+  // clk_half and clk_qtr registers assert at the aligned edge, and the
+  // clk_core registers at the start of phase 1, so that clk_core registers
+  // read by clk_half and clk_qtr registers keep the phase rules of their
+  // crossings. All release at the aligned edge.
+  always_ff @(posedge core_clock) begin
+    if (core_assert_edge && !sys_release_q) begin
       sys_core_held_q <= 1'b1;
-    end else if (aligned_edge) begin
-      sys_core_held_q <= ~sys_release_q;
+    end else if (aligned_edge && sys_release_q) begin
+      sys_core_held_q <= 1'b0;
     end
   end
 
@@ -233,19 +229,17 @@ module ec_clock_reset (
 
   // align_error is held for one clk_half cycle from the start of phase 1 or
   // 3, so that the register file samples it exactly once.
-  always_ff @(posedge core_clock or negedge sys_clear_n) begin
+  always_ff @(posedge core_clock) begin
     if (!sys_clear_n) begin
       align_pending_q <= 1'b0;
-      align_error_q   <= 1'b0;
-    end else begin
-      if (misaligned) begin
-        align_pending_q <= 1'b1;
-      end else if (odd_entry) begin
-        align_pending_q <= 1'b0;
-      end
-      if (odd_entry) begin
-        align_error_q <= align_pending_q;
-      end
+    end else if (misaligned) begin
+      align_pending_q <= 1'b1;
+    end else if (odd_entry) begin
+      align_pending_q <= 1'b0;
+    end
+
+    if (odd_entry) begin
+      align_error_q <= align_pending_q & sys_clear_n;
     end
   end
 

@@ -24,17 +24,13 @@ module ec_sram (
   logic        store_active;
   logic        store_clock;
 
-  // Request capture
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_q        <= 1'b0;
-      read_q         <= 1'b0;
-      read_pending_q <= 1'b0;
-    end else begin
-      write_q        <= req & write;
-      read_q         <= req & ~write;
-      read_pending_q <= read_q;
-    end
+  // Request capture. The reset clears the flags at a clock edge, never
+  // between edges, so that an access in flight completes and the macro
+  // pins and the gate enable change only after the edge.
+  always_ff @(posedge clk) begin
+    write_q        <= rst_n & req & write;
+    read_q         <= rst_n & req & ~write;
+    read_pending_q <= rst_n & read_q;
   end
 
   // Clock gate: the request registers, the macro and the read data register
