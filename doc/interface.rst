@@ -74,6 +74,8 @@ cycle. tone_ready is 0 in datapath reset and while the first tone of a
 symbol would enter a history store that the engine has not finished
 reading (specification section 6). Tone k of a symbol must not be offered
 earlier than 2·(1,023 − k) clk_half cycles before the symbol's last tone.
+This holds for every tone offered, those of an abandoned attempt too,
+counted back from the last tone of the attempt that completes the symbol.
 
 2.2 Error tones
 ---------------
@@ -110,7 +112,7 @@ The responses are listed below.
 Access                                         Resp    Effect
 =============================================  ======  ==========================
 Write with all four strobes set                OKAY    register written
-Write with any strobe clear                    SLVERR  none
+Write with any strobe clear, at any address    SLVERR  none
 Read of a defined register                     OKAY    register value
 Read or write of an undefined address          OKAY    reads 0, write ignored
 =============================================  ======  ==========================
@@ -127,8 +129,10 @@ Offset  Name             Access  Reset        Function
 0x000   ID               RO      see below    Block identifier
 0x004   CTRL             RW      0x0000_0400  [0] ADAPT, [1] RESTART, [12:8] STEP
 0x008   STATUS           mixed   0            See below
-0x00C   FIR_TAPS         RO      FIR_TAPS     Number of correction taps
-0x010   MISS_COUNT       RO/WC   0            Receive symbols played as zeros
+0x00C   FIR_TAPS         RO      16           Number of correction taps
+0x010   MISS_COUNT       RO/WC   0            Buffer choices that found no
+                                              replica (specification,
+                                              section 8)
 0x014   LATE_COUNT       RO/WC   0            Error tones dropped as late
 0x018   STRAY_COUNT      RO/WC   0            Error tones outside a window
 0x01C   REPLICA_COUNT    RO/WC   0            Replicas completed
@@ -142,6 +146,8 @@ Offset  Name             Access  Reset        Function
 0x100   FIR_COEF[i]      RW      0            [15:0] f[i], at 0x100 + 4i for
                                               i < FIR_TAPS
 ======  ===============  ======  ===========  ====================================
+
+Bits that the table does not name read 0, and writes to them are ignored.
 
 ID[31:8] is 0x0EC1_7A. ID[7:0] is the revision of the register map and
 function, listed below, so that software can tell the two designs apart.
@@ -177,21 +183,65 @@ Bit    Name           Access  Function
 CLIPPED is set by every clk_qtr cycle in which the subtraction clips,
 that is, in which rx - w - fir lies outside -32,768 to 32,767 and
 cln_data carries 0x7FFF or 0x8000 in place of it. A clipped sample on
-cln_data from clk_qtr edge e sets the bit at the first clk_half edge after
-e, and again at the second unless the datapath reset has started in
-between. A read whose s_axi_rvalid rises at the second clk_half edge
-after e or later therefore returns 1, until the bit is cleared. A write
-of 1 to bit 1 clears the bit at the edge at which its s_axi_bvalid rises,
-unless a clip sets it at that same edge, in which case it stays set. A
-write of 0 to bit 1 has no effect. rst_n clears CLIPPED. The datapath reset does not clear it: while
-the datapath is in reset no sample is clipped, so the bit holds its value
-through the reset and after it. A read in the first cycle after rst_n is
-released returns 0, and a read in the first cycle after the datapath
-reset ends returns the value held.
+cln_data from clk_qtr edge e sets the bit at the first and at the second
+clk_half edge after e, and the bit then reads 1 until it is cleared. A
+write of 1 to bit 1 clears the bit at the edge at which its s_axi_bvalid
+rises, unless a clip sets it at that same edge, in which case it stays
+set. A write of 0 to bit 1 has no effect. rst_n clears CLIPPED. The
+datapath reset does not clear it: while the datapath is in reset no
+sample is clipped, so the bit holds its value through the reset and after
+it. A read in the first cycle after rst_n is released returns 0, and a
+read in the first cycle after the datapath reset ends returns the value
+held.
+
+A counter or STATUS bit shows a port event in every read whose
+s_axi_rvalid rises at least the latency below after the edge of the
+event, and a read whose s_axi_rvalid rises earlier may or may not show it.
+The latencies are listed below in clk_core cycles.
+
+==============================  ==============================  ================  =======
+Event                           Counted from                    Register          Latency
+==============================  ==============================  ================  =======
+Error tone outside a window     its sampling edge               STRAY_COUNT       4
+Error tone in a window          its sampling edge               APPLIED_COUNT or  6
+                                                                LATE_COUNT
+Replica completion              the end of the pass, to which   REPLICA_COUNT,    3
+                                REPLICA_LATENCY is measured     REPLICA_CYCLES,
+                                                                REPLICA_LATENCY,
+                                                                ENGINE_BUSY at 0
+Buffer choice that found no     the choice (specification,      MISS_COUNT        4
+replica                         section 8)
+rx_sym that starts tracking,    the clk_qtr edge that samples   LOCKED            2
+or rx_sym 0 where one is        rx_sym
+expected
+Clipped cleaned sample          the clk_qtr edge that drives    CLIPPED           4
+                                it on cln_data
+div_align out of phase after    the clk_core edge that          ALIGN_ERROR       8
+reset                           samples it
+==============================  ==============================  ================  =======
 
 CTRL.STEP resets to 4. A write of CTRL.RESTART = 1 holds the datapath in
-reset until CTRL.RESTART is written to 0. CTRL.ADAPT is read when a window
-would open.
+reset until CTRL.RESTART is written to 0.
+
+A write to CTRL.ADAPT, CTRL.STEP or FIR_COEF reaches the datapath as
+listed below. B is the clk_half edge at which the write's s_axi_bvalid
+rises, offsets are in clk_core cycles, and in the last column the order
+is free, so either value may be used.
+
+===========  ==============================  ==========  ==========  =============
+Field        Applies to                      Old value   New value   Either value
+===========  ==============================  ==========  ==========  =============
+CTRL.ADAPT   the window opened by an rx_sym  S < B       S ≥ B       none
+             sampled at clk_qtr edge S
+CTRL.STEP    an error tone sampled at        T ≤ B − 6   T ≥ B − 2   T = B − 4
+             clk_half edge T
+FIR_COEF[i]  the cleaned sample of the       e < B       e ≥ B + 4   B ≤ e < B + 4
+             receive sample captured at
+             clk_qtr edge e
+===========  ==============================  ==========  ==========  =============
+
+CTRL.STEP is read when the LMS forms the update, so an error tone sampled
+up to 2 clk_half cycles before B can take the new step.
 
 3.1 Coefficient window
 ----------------------
@@ -247,10 +297,18 @@ rx_sym while a window is open         The end of the receive symbol closes
                                       the window. Its remaining tones are not
                                       expected, and a new window opens only
                                       for a cancelled symbol with ADAPT 1.
-Error tone in the cycle a window      The window opens first, so the tone is
-opens                                 E[0] of the new window.
-CTRL.RESTART and any transfer         The transfer is ignored, and tone_ready
-                                      is 0 from the cycle after the write.
+Error tone near the rx_sym that       An error tone sampled at or before the
+opens a window                        clk_qtr edge that samples the rx_sym
+                                      ending a receive symbol belongs to the
+                                      window that this rx_sym closes, or is
+                                      stray. The first one sampled after that
+                                      edge is E[0] of the new window.
+CTRL.RESTART and any transfer         A transfer at or after the edge at
+                                      which the datapath reset asserts is
+                                      ignored, and tone_ready is 0 from that
+                                      edge. An error tone taken shortly
+                                      before it is counted, but may lose its
+                                      update (specification, section 2.4).
 div_align in phase                    No effect.
 div_align out of phase after reset    Clock phase stretched, ALIGN_ERROR set,
                                       datapath restarted.

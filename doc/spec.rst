@@ -165,9 +165,12 @@ levels in each domain.
 
 While the datapath is in reset, tone_ready is 0, error tones are discarded
 and not counted, rx_data and tap_data are ignored, and cln_data and cln_sym
-are 0. The SRAM contents are kept, but both replica complete flags and both
-history symbol tags are cleared. The coefficients are kept. The FIR
-coefficients are registers of the register file and are kept.
+are 0. An error tone taken less than 14 clk_core cycles before the aligned
+edge at which the clk_half and clk_qtr datapath resets assert is still
+counted, but its coefficient update is not made. The SRAM contents are
+kept, but both replica complete flags and both history symbol tags are
+cleared. The coefficients are kept. The FIR coefficients are registers of
+the register file and are kept.
 
 No domain is ever reset alone, since each reset source above acts on all
 three domains and releases them on one aligned edge. What each domain holds
@@ -188,8 +191,11 @@ rst_n. Writing CTRL.RESTART to 1 asserts the datapath reset within
 2 clk_half cycles. Writing it to 0 releases the datapath reset at an
 aligned edge within 8 clk_core cycles. An out-of-phase div_align after
 reset asserts the datapath reset and releases it at the aligned edge that
-follows the re-phased dividers. A port is ready in the first clk_half or
-clk_qtr cycle after the release edge.
+follows the re-phased dividers. The error, receive and tap ports take data
+from the first edge of their clock after the release edge. tone_ready,
+s_axi_awready, s_axi_wready and s_axi_arready rise at that edge, so the
+first transfer on them is at the second clk_half edge after the release
+edge.
 
 2.5 Modes
 ---------
@@ -549,7 +555,9 @@ tag n is stored in u_hist(n mod 2).
 Tone k of a symbol must not be offered earlier than 2·(1,023 − k)
 clk_half cycles before its last tone. Tones may come at any rate up to one
 per clk_half cycle, but never ahead of one every two cycles counted back
-from the last tone. This bounds how early tone k of symbol n+2 can
+from the last tone. This holds for every tone offered, those of an
+abandoned attempt too, counted back from the last tone of the attempt that
+completes the symbol. This bounds how early tone k of symbol n+2 can
 overwrite X[k] of symbol n, and so sets the error deadline of section 7.
 
 7. Error Windows and LMS
@@ -592,9 +600,10 @@ rx_sym after a datapath reset starts the counter, and that receive symbol
 is not cancelled. Each later rx_sym must come exactly 8,832 clk_qtr cycles
 after the previous one. An rx_sym at any other time restarts the tracking
 and clears the interpolator, and the symbol it starts is not cancelled.
-When rx_sym is 0 at the expected cycle, the reader stops tracking
-(STATUS.LOCKED is 0) and plays zeros until the next rx_sym, which starts
-tracking again as the first one does.
+The symbol that it cuts short counts as not cancelled. When rx_sym is 0 at
+the expected cycle, the reader stops tracking (STATUS.LOCKED is 0) and
+plays zeros until the next rx_sym, which starts tracking again as the
+first one does, so it ends no receive symbol and opens no window.
 
 Every rx_sym after the first one ends a receive symbol. The reader then
 reports the end of that symbol to the LMS, with the symbol's tag when it
@@ -689,7 +698,7 @@ gates of section 2.6 are open in shift through their test enable, scan_en.
 ===================
 
 Each unit is one module in ``rtl/``, and the package ``ec_pkg`` holds
-FIR_TAPS (24) and the shared constants. The signals that join the units
+FIR_TAPS (16) and the shared constants. The signals that join the units
 are fixed below. Every clk_core signal is registered at its source unless
 the table says otherwise. Pulses last one clk_core cycle unless they cross
 to clk_half, where they follow the rules of section 2.2.
