@@ -151,14 +151,14 @@ Bits that the table does not name read 0, and writes to them are ignored.
 
 ID[31:8] is 0x0EC1_7A. ID[7:0] is the revision of the register map and
 function, listed below, so that software can tell the two designs apart.
-It does not count layouts: releases 1.0 to 1.2 differ in layout and all
-read revision 1.
+It does not count layouts or fault fixes: releases 1.0 to 1.2 read
+revision 1, and releases 1.3 and 1.4 read revision 2.
 
 ========  ===========  ==========================================
 Revision  ID           Design
 ========  ===========  ==========================================
 1         0x0EC1_7A01  Release 1.2 and earlier, without CLIPPED
-2         0x0EC1_7A02  Release 1.3, the functional ECO on 1.2
+2         0x0EC1_7A02  Release 1.3 and later, with CLIPPED
 ========  ===========  ==========================================
 
 RO/WC registers are cleared by a write of any value. The counters are

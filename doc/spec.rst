@@ -117,16 +117,15 @@ rules so that each transfer is seen exactly once:
 * a clk_core register samples clk_half data only at the end of phase 0 or
   phase 2, and clk_qtr data only at the end of phase 0.
 
-Revision 2 (section 13) adds one path from clk_qtr to clk_half, listed
-below. Its launch and capture edges are
-aligned, so it is timed in one clk_half period like any path of one clock.
-No multicycle path or waiver covers it.
+One path runs from clk_qtr to clk_half, listed below. Its launch and
+capture edges are aligned, so it is timed in one clk_half period like any
+path of one clock. No multicycle path or waiver covers it.
 
 ==================================  =========  =========  =====================================
 Path                                From       To         Rule
 ==================================  =========  =========  =====================================
 u_subtract.cln_clipped to           clk_qtr    clk_half   Seen at two clk_half edges, which
-u_regs.clipped_q (revision 2)                             only sets a sticky bit twice
+u_regs.clipped_q                                          only sets a sticky bit twice
 ==================================  =========  =========  =====================================
 
 2.3 div_align
@@ -136,26 +135,32 @@ div_align is a one-cycle clk_core strobe. It is sampled at a clk_core edge
 E. The dividers are in phase when E is an aligned edge. In either case the
 next aligned edge after div_align falls exactly 4 clk_core cycles after E.
 
-* While rst_n is asserted, an out-of-phase div_align moves the dividers and
-  the phase counter to the aligned state directly. A clock phase may be
-  shortened, which is harmless because every domain is in reset.
-* After reset, an out-of-phase div_align holds the divider count for 1 to
-  3 cycles, so a divided clock phase is stretched and never shortened. It
-  sets STATUS.ALIGN_ERROR and restarts the datapath as CTRL.RESTART does.
+* While rst_n is asserted, from the second edge that samples it low until
+  the release flags of section 2.4 rise, an out-of-phase div_align moves
+  the dividers and the phase counter to the aligned state directly. A
+  clock phase may be shortened, which is harmless once every domain is in
+  reset.
+* At any other time an out-of-phase div_align holds the divider count for
+  1 to 3 cycles, so a divided clock phase is stretched and never
+  shortened. After reset it sets STATUS.ALIGN_ERROR and restarts the
+  datapath as CTRL.RESTART does.
 * An in-phase div_align has no effect at any time.
 
 div_align must be pulsed at least once while rst_n is asserted, at least
 8 clk_core cycles before rst_n is released, because the dividers have no
-reset of their own.
+reset of their own. It must not be pulsed in the first 8 clk_core cycles
+after rst_n falls, because the domains enter reset only at the edges of
+section 2.4.
 
 2.4 Resets
 ----------
 
-rst_n is the only reset port. It asserts every reset in the block
-asynchronously. Its release is synchronized by ``ec_sync`` on the clk_core
-tree and passed to the domain reset registers at the next aligned edge, so
-that all three domains leave reset on one edge. The block has two reset
-levels in each domain.
+rst_n is the only reset port. It is asynchronous, and ``ec_sync``
+synchronizes it on the clk_core tree for assertion as well as release, so
+that every reset asserts and releases at an edge of its own domain's
+clock. clk_core must run while rst_n is asserted, and rst_n must stay
+asserted for at least 2 clk_core cycles. The block has two reset levels in
+each domain.
 
 * System reset (rst_n only) clears the register file, the coefficient
   window and the counters.
@@ -172,6 +177,18 @@ kept, but both replica complete flags and both history symbol tags are
 cleared. The coefficients are kept. The FIR coefficients are registers of
 the register file and are kept.
 
+Each level has a release flag on clk_core and a reset register in each
+domain. The flags change only when phase 3 is entered or held, so that a
+domain reset register takes a change first at an aligned edge. The clk_half
+and clk_qtr reset registers assert and release at that aligned edge. The
+clk_core reset registers release at the same edge and assert one clk_core
+cycle later, at the start of phase 1, so that the clk_core registers read by
+clk_half and clk_qtr registers change only at the phases of section 2.2. No
+reset path changes a register between its clock edges. The store wrappers
+clear their request flags synchronously, so that an SRAM access that has
+started when a reset asserts is completed, and a coefficient write is made
+whole or not at all.
+
 No domain is ever reset alone, since each reset source above acts on all
 three domains and releases them on one aligned edge. What each domain holds
 in reset is listed below.
@@ -187,11 +204,25 @@ clk_qtr    receive and tap port registers, interpolator, subtractor
 =========  ==========================================================
 
 The register file (clk_half) and the counters (clk_core) are held only by
-rst_n. Writing CTRL.RESTART to 1 asserts the datapath reset within
-2 clk_half cycles. Writing it to 0 releases the datapath reset at an
-aligned edge within 8 clk_core cycles. An out-of-phase div_align after
-reset asserts the datapath reset and releases it at the aligned edge that
-follows the re-phased dividers. The error, receive and tap ports take data
+rst_n. The edges at which each source asserts and releases the resets are
+listed below, counted in clk_core edges. E1 is the first edge that samples
+rst_n low, R1 the first that samples it high, B the clk_half edge at which
+s_axi_bvalid of the CTRL write rises, and D the edge that samples an
+out-of-phase div_align. The clk_core resets assert one edge after the
+clk_half and clk_qtr resets in every case.
+
+================================  =====================================  ==============================
+Source                            clk_half and clk_qtr resets assert     All resets release
+================================  =====================================  ==============================
+rst_n                             first aligned edge from E4 (E4 to E7)  second aligned edge from R3
+                                                                         (R7 to R10)
+CTRL.RESTART written to 1, then   B + 4 with B aligned, B + 6 with B     aligned edge within 8 edges of
+to 0                              in phase 2                             the write of 0
+div_align out of phase after      D + 4, the aligned edge of the         D + 8
+reset                             re-phased dividers
+================================  =====================================  ==============================
+
+The error, receive and tap ports take data
 from the first edge of their clock after the release edge. tone_ready,
 s_axi_awready, s_axi_wready and s_axi_arready rise at that edge, so the
 first transfer on them is at the second clk_half edge after the release
@@ -421,7 +452,7 @@ to FIR_TAPS − 1:
   datapath reset release taken as 0;
 * cln[t] = sat16(rx[t] − w[t] − fir[t]).
 
-In revision 2, clip[t] is 1 when rx[t] − w[t] − fir[t] lies outside
+clip[t] is 1 when rx[t] − w[t] − fir[t] lies outside
 −32,768 to 32,767. The subtractor registers it as ``cln_clipped`` beside
 cln_data, and it sets STATUS.CLIPPED (interface specification, section 3).
 
@@ -712,8 +743,8 @@ to clk_half, where they follow the rules of section 2.2.
 ``dp_core_rst_n``, ``dp_half_rst_n`` and ``dp_qtr_rst_n``, and
 ``align_error``. Its inputs are clk_core, rst_n, div_align, scan_mode and
 ``restart`` (CTRL.RESTART from the register file). Every reset output is
-asynchronous in assertion and released at an aligned edge, and follows
-rst_n directly when scan_mode is 1.
+driven by a reset register of its own domain, asserts and releases at the
+edges of section 2.4, and follows rst_n directly when scan_mode is 1.
 
 ``phase_load[1:0]`` is the phase counter's next value, left unregistered
 on purpose. Each ``ec_phase_copy`` instance registers it on
@@ -723,8 +754,9 @@ on purpose. Each ``ec_phase_copy`` instance registers it on
 ------------------
 
 ``ec_sram`` has the ports clk, rst_n, scan_en, req, write, addr[7:0],
-wdata[63:0], wmask[63:0] and rdata[63:0], with the timing of section 4. The
-owner of a store drives its request signals. Every requester takes read
+wdata[63:0], wmask[63:0] and rdata[63:0], with the timing of section 4. Its
+reset clears the request flags at a clock edge and leaves the address and
+data registers alone. The owner of a store drives its request signals. Every requester takes read
 data from the store's rdata directly.
 
 12.3 Unit signals
@@ -770,7 +802,7 @@ rx_sym_q                               subtract   reader      clk_qtr
 played_data[15:0], played_load,        reader     interp      clk_core
 interp_clear
 replica_data[15:0]                     interp     subtract    clk_qtr
-cln_clipped (revision 2)               subtract   regs        clk_qtr
+cln_clipped                            subtract   regs        clk_qtr
 fir_data[15:0]                         fir        subtract    clk_qtr
 playing[1:0]                           reader     fft         clk_core
 repl_wr_req[3:0], repl_wr_addr[7:0],   fft        reader      clk_core
@@ -793,101 +825,17 @@ buffer choice until the last sample of buffer b has been read.
 ``window_event`` is raised at each tracked rx_sym that ends a receive
 symbol, with ``window_cancelled`` and the symbol's ``window_tag``.
 
-13. Layout Revision 2
-=====================
+13. Clip Flag
+=============
 
-Revision 2 adds STATUS.CLIPPED and sets ID[7:0] to 2 (interface
-specification, section 3). It is made as a functional ECO on the final
-database of release 1.2, whose RTL, constraints and flow scripts stay as
-they are, and is released as 1.3. The ports do not change.
-
-13.1 Logic
-----------
-
-The RTL change is the patch ``eco/rev2_rtl.patch``, which the build
-applies to a copy of ``rtl/``. It adds two registers and changes the next
-state of two, as listed below.
+STATUS.CLIPPED (interface specification, section 3) rests on the two
+registers below. The net from cln_clipped to clipped_q is the crossing
+path of section 2.2.
 
 =============================  =========  ========  ======================================
-Register                       Clock      Reset     Change
+Register                       Clock      Reset     Function
 =============================  =========  ========  ======================================
-cln_clipped (u_subtract)       clk_qtr    datapath  new: the clip of the sample on cln_data
-u_regs.clipped_q               clk_half   system    new: STATUS.CLIPPED, set by
-                                                    cln_clipped, cleared by a write of 1
-s_axi_rdata[0]                 clk_half   system    ID[0] reads 0
-s_axi_rdata[1]                 clk_half   system    ID[1] reads 1, STATUS[1] reads clipped_q
+cln_clipped (u_subtract)       clk_qtr    datapath  the clip of the sample on cln_data
+u_regs.clipped_q               clk_half   system    STATUS.CLIPPED, set by cln_clipped and
+                                                    cleared by a write of 1
 =============================  =========  ========  ======================================
-
-cln_clipped sits beside cln_data at the east edge (band E2), and
-clipped_q beside ALIGN_ERROR in the register file at the north end of the
-spine, so the one new crossing net runs about 1.1 mm west and 0.7 mm north.
-It is driven by a buffer at each 400 um or so. The path has one clk_half
-period, 14.153 ns, less the setup uncertainty, and its delay is expected
-near 2 ns at the slow corner.
-
-13.2 ECO procedure
-------------------
-
-The stage ``rev2`` (``eco/rev2.tcl``) works on a copy of the release 1.2
-final database and writes its own folder. It is named apart from the
-flow's timing ECO stage ``eco``.
-
-1. The patched RTL is synthesized by the flow's own synthesis script.
-2. ``eco/cone.py`` lists the fan-in cones of the four registers above in
-   the patched netlist, down to register, macro, clock gate and port
-   outputs, through synthesis buffers. Register names match between the
-   netlists, gate and net names do not.
-3. The cones are copied into the database. Each cone input joins the net
-   of its source that lies nearest the cone, within the source's buffer
-   tree and below a fanout of 8. Where every net of a source tree has 8
-   loads, a buffer on the nearest one takes the new load and that net's
-   nearest load. A new register takes its clock from the nearest leaf of
-   its clock with room, and its reset from the nearest reset net of its
-   domain with room, each chosen on its own. A copied net over 8 loads,
-   which the synthesis buffers had shared out, is split into groups of at
-   most 7 behind a buffer each.
-4. The new registers are scan flops (sg13g2_sdfrbpq_1). Each is put into
-   a chain of its own domain just ahead of a neighbor, cln_clipped ahead
-   of a cln_data register and clipped_q ahead of ALIGN_ERROR, so every
-   chain stays in one domain and grows by at most one flop.
-5. The old cones of s_axi_rdata[0] and [1] lose their loads, and every
-   gate without a load is removed, repeatedly.
-6. New cells are placed at their register, in free sites, with every
-   start cell locked. The crossing net gets its repeaters.
-7. Incremental global route of the touched nets, detailed route, antenna
-   repair and fill, as in the flow's timing ECO stage, then GDS, netlist,
-   parasitics and views.
-
-13.3 Size and frozen figures
-----------------------------
-
-The cones of the patched netlist hold 252 gates (130 for cln_clipped, 16
-for clipped_q and 106 for the two read data bits, which share some), so
-the ECO is planned at about 260 added cells with the two flops and the
-repeaters, up to about 106 removed, none moved or resized, and some 450
-nets routed again.
-The trial at global route added 6 buffers on full source nets and found
-4 copied nets over 8 loads, which take about 8 more. The
-sign-off configuration ``signoff/dmt_ec_rev2.toml`` sets its goals from
-this plan with room for the antenna diodes and the router's neighbors, as
-listed below.
-
-==============  ======  =============================================
-Figure          Limit   Basis
-==============  ======  =============================================
-cells_added     400     252 cone gates, 2 flops, about 5 repeaters,
-                        and buffers for fanout
-cells_removed   200     the old read data cones, at most about
-                        their 106 gates
-cells_moved     0       every start cell locked
-cells_resized   0       no sizing
-nets_rerouted   1,000   about 450 new or touched nets, doubled for
-                        the router's repairs of neighbors
-==============  ======  =============================================
-
-The frozen table keeps ports, pins, pin order, outline, placement and the
-clock tree. The new registers join the clock tree as sinks, and the
-removed gates leave the placement, so both are listed by name as
-exceptions with that reason. The stage lists the removed gates in its
-report ``rev2_removed.txt``. Fill does not count in the placement figures,
-so it is removed and placed again.
