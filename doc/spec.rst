@@ -546,9 +546,9 @@ cuts the data operand into four slices, so that each partial product is
 ----------------
 
 The last tone of symbol n leads the first receive sample of symbol n by
-12,000 clk_core cycles. The reader starts playing 400 clk_core cycles
-(25 stream samples) before the receive symbol, so the pass must end within
-11,600 cycles of the last tone. The planned count is below.
+12,000 clk_core cycles. The reader chooses its buffer 400 clk_core cycles
+before the receive symbol, so the pass must end within 11,600 cycles of
+the last tone. The planned count is below.
 
 =================  ===========================================  =======
 Phase              Work                                          Cycles
@@ -634,7 +634,11 @@ and clears the interpolator, and the symbol it starts is not cancelled.
 The symbol that it cuts short counts as not cancelled. When rx_sym is 0 at
 the expected cycle, the reader stops tracking (STATUS.LOCKED is 0) and
 plays zeros until the next rx_sym, which starts tracking again as the
-first one does, so it ends no receive symbol and opens no window.
+first one does, so it ends no receive symbol and opens no window. A
+missing rx_sym does not clear the interpolator. The samples p[0] to p[18]
+of the chosen buffer, which the reader hands over before the expected
+edge, stay in the stream of section 3.7 with the samples before them, and
+zeros follow.
 
 Every rx_sym after the first one ends a receive symbol. The reader then
 reports the end of that symbol to the LMS, with the symbol's tag when it
@@ -649,6 +653,8 @@ zeros and counts a replica miss in MISS_COUNT.
 
 The reader reads one replica word every 64 clk_core cycles and hands its
 four samples to the interpolator 4, 20, 36 and 52 cycles after the read.
+The interpolator takes p[i] 288 clk_core cycles (18 stream samples) ahead
+of receive sample t_s + 4i, since its filters look ahead.
 The replica store's read data register and the reader's store select
 both settle two cycles ahead of the first hand-off and hold until after
 the last one. The path from them to played_data is therefore the one

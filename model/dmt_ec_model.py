@@ -246,6 +246,14 @@ def halfband_stage(stream, coefs, saturations=None, key=None):
 
 
 def interpolate(stream, saturations=None):
+    """w[t] of the whole played stream, with w[4j] = u[j].
+
+    The stream is filtered in one piece, as the interpolator is never
+    cleared inside a scenario. A missing rx_sym keeps the interpolator
+    state: the tail of the last receive symbol and the samples already
+    handed over still come out (LOST_HELD), and zeros follow. Only an rx_sym
+    off the cadence clears the interpolator, which no scenario contains.
+    """
     stage1 = halfband_stage(stream, C1, saturations, "interp1")
     return halfband_stage(stage1, C2, saturations, "interp2")
 
@@ -292,20 +300,47 @@ def lms_update(h_i, h_q, e_i, e_q, x_i, x_q, step, saturations=None):
 
 WINDOW_LEAD = 2
 
+# A receive symbol whose rx_sym is missing keeps the first LOST_HELD samples
+# of the buffer chosen for it, because the reader hands them to the
+# interpolator ahead of the expected rx_sym and the interpolator is not
+# cleared. p[i] is handed over 288 clk_core cycles (18 stream samples)
+# ahead of its receive sample, so p[0] to p[18] are in by the expected edge.
+INTERP_LEAD_SAMPLES = 18
+LOST_HELD = INTERP_LEAD_SAMPLES + 1
 
-def receive_schedule(nsym):
-    """Transmit symbol played in each receive symbol 0..nsym, None for zeros."""
+
+def receive_schedule(nsym, lost=None):
+    """Transmit symbol played in each receive symbol 0..nsym, None for zeros.
+
+    With lost, rx_sym of that receive symbol is missing. Its buffer is still
+    chosen, but only LOST_HELD samples of it are played, and the next rx_sym
+    starts tracking again, so the receive symbol after it is not cancelled.
+    """
     schedule = [None]
     schedule += list(range(1, nsym))
     schedule += [None]
+    if lost is not None:
+        if not 1 <= lost < nsym:
+            raise ValueError("lost receive symbol %d outside 1 to %d" % (lost, nsym - 1))
+        schedule[lost + 1] = None
     return schedule
 
 
-def error_windows(nsym, adapt):
+def error_windows(nsym, adapt, lost=None):
     """Transmit symbols whose error block is applied, in window order."""
     if not adapt:
         return []
+    if lost is not None:
+        raise ValueError("error windows around a missing rx_sym are not modelled")
     return [symbol for symbol in receive_schedule(nsym)[:nsym] if symbol is not None]
+
+
+def played_block(replica, held=None):
+    """Samples played in one receive symbol, with zeros after the first held."""
+    block = play_order(replica)
+    if held is not None:
+        block[held:] = 0
+    return block
 
 
 def window_applied_before_pass(window):
@@ -319,11 +354,12 @@ def window_applied_before_pass(window):
 
 
 def run_system(coef_i, coef_q, fir_coefs, fir_taps, tone_u_i, tone_u_q,
-               error_i, error_q, rx, tap, adapt, step, table=None):
+               error_i, error_q, rx, tap, adapt, step, table=None, lost=None):
     """Cleaned samples and final coefficients of one scenario.
 
     tone_u_* have shape (nsym, 1024), error_* shape (nerr, 1024) with block
-    b holding the errors of transmit symbol b + 1.
+    b holding the errors of transmit symbol b + 1. lost is the receive
+    symbol whose rx_sym is missing, if any.
     """
     if table is None:
         table = twiddle_table()
@@ -333,7 +369,7 @@ def run_system(coef_i, coef_q, fir_coefs, fir_taps, tone_u_i, tone_u_q,
     h_q = np.array(coef_q, np.int64)
 
     # coefficient updates interleaved with the passes
-    windows = error_windows(nsym, adapt)
+    windows = error_windows(nsym, adapt, lost)
     if len(windows) > len(error_i):
         raise ValueError("scenario has %d windows but %d error blocks" % (len(windows), len(error_i)))
 
@@ -356,11 +392,11 @@ def run_system(coef_i, coef_q, fir_coefs, fir_taps, tone_u_i, tone_u_q,
 
     # played stream, one block per receive symbol
     played = []
-    for symbol in receive_schedule(nsym):
+    for receive, symbol in enumerate(receive_schedule(nsym, lost)):
         if symbol is None:
             played.append(np.zeros(PLAYED_SAMPLES, np.int64))
         else:
-            played.append(play_order(replicas[symbol]))
+            played.append(played_block(replicas[symbol], LOST_HELD if receive == lost else None))
     stream = np.concatenate(played)
 
     # interpolated replica, FIR and subtraction

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import glob
 import json
 import os
 import sys
@@ -199,8 +200,9 @@ def build(scenario):
     adapt = scenario["adapt"]
     step = scenario["step"]
     fir_taps = scenario["fir_taps"]
+    lost = scenario.get("lost")
     nsamp = (nsym + 1) * model.QTR_PER_SYMBOL
-    nerr = len(model.error_windows(nsym, adapt))
+    nerr = len(model.error_windows(nsym, adapt, lost))
 
     tone_u_i, tone_u_q = TONE_KINDS[scenario["tones"]["kind"]](rng, scenario["tones"], nsym)
     coef_i, coef_q = COEF_KINDS[scenario["coef"]["kind"]](rng, scenario["coef"])
@@ -213,13 +215,15 @@ def build(scenario):
     rx, tap = RX_KINDS[scenario["rx"]["kind"]](rng, scenario["rx"], inputs)
 
     result = model.run_system(coef_i, coef_q, fir, fir_taps, tone_u_i, tone_u_q,
-                              error_i, error_q, rx, tap, adapt, step)
+                              error_i, error_q, rx, tap, adapt, step, lost=lost)
 
     missing = [key for key in scenario["expect_saturation"] if not result["saturations"].get(key)]
     if missing:
         raise ValueError("%s: no saturation of %s" % (scenario["name"], ", ".join(missing)))
 
     params = [nsym, adapt, step, fir_taps, nsamp, nerr, scenario["tone_gap"], scenario["error_timing"]]
+    if lost is not None:
+        params.append(lost)
     files = {
         "params.hex":     (params, 8),
         "coef_init.hex":  (model.pack_coef(coef_i, coef_q), 8),
@@ -246,21 +250,30 @@ def hex_lines(values, digits):
     return "".join("%0*x\n" % (digits, int(value) & mask) for value in np.asarray(values).reshape(-1))
 
 
-def load_scenarios(path):
-    with open(path) as handle:
-        return json.load(handle)["scenarios"]
+def load_scenarios(paths):
+    scenarios = []
+    for path in paths:
+        with open(path) as handle:
+            scenarios += json.load(handle)["scenarios"]
+    return scenarios
+
+
+def scenario_tables():
+    """The main table, then the table that a later case keeps in its folder."""
+    return [os.path.join(CASES, "scenarios.json")] + sorted(glob.glob(os.path.join(CASES, "*", "scenario.json")))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the dmt_ec test vectors.")
     parser.add_argument("names", nargs="*", help="scenarios to generate (default: all)")
-    parser.add_argument("--scenarios", default=os.path.join(CASES, "scenarios.json"))
+    parser.add_argument("--scenarios", action="append",
+                        help="a scenario table, may be repeated (default: scenarios.json and every */scenario.json)")
     parser.add_argument("--out", default=CASES, help="output folder (default: tests/cases)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files on disk instead of writing")
     args = parser.parse_args()
 
-    scenarios = load_scenarios(args.scenarios)
+    scenarios = load_scenarios(args.scenarios or scenario_tables())
     known = [scenario["name"] for scenario in scenarios]
     for name in args.names:
         if name not in known:

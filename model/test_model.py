@@ -13,6 +13,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dmt_ec_model as model  # noqa: E402
 import halfband_response  # noqa: E402
+import make_vectors  # noqa: E402
 
 # Rounding error of the fixed-point transforms against floats, in LSB.
 # Every half() step rounds half up, so the error has a mean of about
@@ -420,6 +421,61 @@ def test_coefficient_timing():
     assert np.array_equal(result["cln"], model.sat16(-result["interpolated"]))
 
 
+def test_lost_receive_symbol():
+    assert model.receive_schedule(3, 2) == [None, 1, 2, None]
+    assert model.receive_schedule(6, 3) == [None, 1, 2, 3, None, 5, None]
+    for lost in (0, 3):
+        try:
+            model.receive_schedule(3, lost)
+        except ValueError:
+            pass
+        else:
+            raise AssertionError("receive symbol %d accepted as lost" % lost)
+    try:
+        model.error_windows(3, 1, 2)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("error windows accepted around a lost receive symbol")
+
+    rng = np.random.default_rng(22)
+    nsym = 3
+    lost = 2
+    h_i, h_q = random_pair(rng, 12000)
+    u_i = rng.integers(-96, 96, (nsym, model.TONES))
+    u_q = rng.integers(-96, 96, (nsym, model.TONES))
+    errors = np.zeros((0, model.TONES), np.int64)
+    nsamp = (nsym + 1) * model.QTR_PER_SYMBOL
+    zeros = np.zeros(nsamp, np.int64)
+    fir = np.zeros(model.FIR_SLOTS, np.int64)
+    result = model.run_system(h_i, h_q, fir, 16, u_i, u_q, errors, errors, zeros, zeros, 0, 4, lost=lost)
+
+    # the lost receive symbol plays only the samples held, then zeros
+    stream = result["stream"].reshape(nsym + 1, model.PLAYED_SAMPLES)
+    played = model.play_order(result["replicas"][lost])
+    held = model.LOST_HELD
+    assert np.array_equal(stream[lost][:held], played[:held])
+    assert not stream[lost][held:].any() and not stream[lost + 1].any()
+    assert np.array_equal(stream[1], model.play_order(result["replicas"][1]))
+
+    # The interpolator is not cleared at the loss. Filtering the stream in
+    # two pieces, as a clear would, gives other samples after the loss.
+    start = lost * model.QTR_PER_SYMBOL
+    split = lost * model.PLAYED_SAMPLES
+    cleared = np.concatenate([model.interpolate(result["stream"][:split]),
+                              model.interpolate(result["stream"][split:])])
+    w = result["interpolated"]
+    assert np.array_equal(w[:start - 128], cleared[:start - 128])
+    assert not np.array_equal(w[start:start + 160], cleared[start:start + 160])
+    assert np.array_equal(w[start:start + 4 * held:4], played[:held])
+
+    # The halfband tail of the held samples reaches 67 samples past the last
+    # of them, and zeros follow.
+    end = start + 4 * held + 64
+    assert w[start + 4 * held:end].any()
+    assert not w[end:].any()
+
+
 # =============================================================================
 # Clip flag
 # =============================================================================
@@ -480,7 +536,8 @@ def test_clip_flag_on_the_vectors():
     enough, because the saturate case has results that land exactly on full
     scale without being clipped.
     """
-    names = [scenario["name"] for scenario in json.load(open(os.path.join(CASES, "scenarios.json")))["scenarios"]]
+    names = [scenario["name"] for scenario in make_vectors.load_scenarios(make_vectors.scenario_tables())]
+    assert "lost" in names
     for name in names:
         params = read_hex(name, "params.hex", 32)
         fir_coefs = read_hex(name, "fir.hex", 16)

@@ -183,7 +183,7 @@ module tb_dmt_ec;
   event    half_sample;
 
   // vectors
-  logic [31:0] params     [8];
+  logic [31:0] params     [9];
   logic [31:0] coef_init  [TONES];
   logic [31:0] coef_final [TONES];
   logic [15:0] fir_mem    [32];
@@ -203,6 +203,7 @@ module tb_dmt_ec;
   int nerr         = 0;
   int tone_gap     = 1;
   int error_timing = 0;
+  int lost         = 0;
 
   // receive samples driven to full scale, so that they clip
   longint inject_first = 0;
@@ -249,6 +250,19 @@ module tb_dmt_ec;
   bit restart_watch       = 1'b0;
   int restart_watch_fails = 0;
 
+  // output values after the last clk_core edge
+  bit          edge_watch        = 1'b0;
+  bit          edge_skip         = 1'b1;
+  int          edge_watch_fails  = 0;
+  int          qtr_port_changes  = 0;
+  int          half_port_changes = 0;
+  logic [15:0] last_cln_data     = '0;
+  logic        last_cln_sym      = 1'b0;
+  logic        last_tone_ready   = 1'b0;
+  logic [41:0] last_axi_outputs  = '0;
+  logic [15:0] cln_history   [16] = '{default: '0};
+  logic        ready_history [16] = '{default: 1'b0};
+
   // register interface
   bit          write_busy         = 1'b0;
   bit          read_busy          = 1'b0;
@@ -292,6 +306,8 @@ module tb_dmt_ec;
     note($sformatf("%0d cleaned samples checked, %0d mismatched", cln_checked, cln_mismatches));
     note($sformatf("STATUS.CLIPPED judged on %0d reads, %0d reads fell on a change", clipped_checked,
                    clipped_ambiguous));
+    note($sformatf("output changes watched: %0d on clk_qtr ports, %0d on clk_half ports, %0d off their clock edges",
+                   qtr_port_changes, half_port_changes, edge_watch_fails));
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -509,10 +525,12 @@ module tb_dmt_ec;
     nerr         = int'(params[5]);
     tone_gap     = int'(params[6]);
     error_timing = int'(params[7]);
-    note($sformatf("case %s: NSYM %0d ADAPT %0d STEP %0d FIR_TAPS %0d NSAMP %0d NERR %0d TONE_GAP %0d ERROR_TIMING %0d",
-                   name, nsym, adapt, step, fir_taps, nsamp, nerr, tone_gap, error_timing));
+    lost         = int'(params[8]);
+    note($sformatf("case %s: NSYM %0d ADAPT %0d STEP %0d FIR_TAPS %0d NSAMP %0d NERR %0d TONE_GAP %0d ERROR_TIMING %0d LOST %0d",
+                   name, nsym, adapt, step, fir_taps, nsamp, nerr, tone_gap, error_timing, lost));
     if (nsym < 3 || nsym > MAX_SYMBOLS || nsamp != (nsym + 1) * SYMBOL_QTR || nerr > MAX_SYMBOLS
-        || (tone_gap != 1 && tone_gap != 2) || fir_taps < 1 || fir_taps > 32) begin
+        || (tone_gap != 1 && tone_gap != 2) || fir_taps < 1 || fir_taps > 32
+        || lost < 0 || lost >= nsym || (lost != 0 && adapt != 0)) begin
       fail("scenario parameters out of range");
       finish_run();
     end
@@ -623,7 +641,7 @@ module tb_dmt_ec;
     if (t % SYMBOL_QTR != 0)
       return 1'b0;
     symbol = t / SYMBOL_QTR;
-    return symbol >= sym_first && symbol <= sym_last;
+    return symbol >= sym_first && symbol <= sym_last && (lost == 0 || symbol != lost);
   endfunction
 
   // correction FIR and the cleaned sample of a receive symbol played as zeros
@@ -835,6 +853,67 @@ module tb_dmt_ec;
         fail($sformatf("port not held off in reset: awready %b wready %b arready %b bvalid %b rvalid %b tone_ready %b",
                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, tone_ready));
     end
+  endtask
+
+  // ==========================================================================
+  // Port change edges
+  // ==========================================================================
+  // The outputs are compared a quarter cycle after every clk_core edge, and a
+  // change is charged to that edge, which must be an edge of the port's own
+  // clock. Cycles with rst_n asserted and scan mode are left out, because
+  // an out-of-phase div_align in reset may shorten a clock phase and scan
+  // mode clocks every domain together.
+
+  function automatic logic [41:0] axi_outputs();
+    return {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata,
+            s_axi_rresp};
+  endfunction
+
+  task automatic off_edge_change(input string port, input string clock_name, input logic [41:0] old_value,
+                                 input logic [41:0] new_value);
+    edge_watch_fails++;
+    if (edge_watch_fails <= 8)
+      fail($sformatf("%s changed from %0h to %0h after clk_core edge %0d (phase %0d), which is no %s edge",
+                     port, old_value, new_value, cycle, phase, clock_name));
+    else
+      error_count++;
+  endtask
+
+  always @(negedge rst_n)
+    edge_skip = 1'b1;
+
+  always @(posedge clk_core) begin
+    #(period_ns / 4.0);
+    watch_port_edges();
+  end
+
+  task automatic watch_port_edges();
+    bit qtr_edge_now;
+    bit half_edge_now;
+    qtr_edge_now  = phase == 0 && prev_phase != 0;
+    half_edge_now = (phase == 0 || phase == 2) && phase != prev_phase;
+    if (edge_watch && !edge_skip && rst_n === 1'b1 && scan_mode === 1'b0) begin
+      if (cln_data !== last_cln_data || cln_sym !== last_cln_sym)
+        qtr_port_changes++;
+      if (tone_ready !== last_tone_ready || axi_outputs() !== last_axi_outputs)
+        half_port_changes++;
+      if (cln_data !== last_cln_data && !qtr_edge_now)
+        off_edge_change("cln_data", "clk_qtr", 42'(last_cln_data), 42'(cln_data));
+      if (cln_sym !== last_cln_sym && !qtr_edge_now)
+        off_edge_change("cln_sym", "clk_qtr", 42'(last_cln_sym), 42'(cln_sym));
+      if (tone_ready !== last_tone_ready && !half_edge_now)
+        off_edge_change("tone_ready", "clk_half", 42'(last_tone_ready), 42'(tone_ready));
+      if (axi_outputs() !== last_axi_outputs && !half_edge_now)
+        off_edge_change("s_axi outputs {awready, wready, bvalid, bresp, arready, rvalid, rdata, rresp}",
+                        "clk_half", last_axi_outputs, axi_outputs());
+    end
+    cln_history[cycle % 16]   = cln_data;
+    ready_history[cycle % 16] = tone_ready;
+    last_cln_data    = cln_data;
+    last_cln_sym     = cln_sym;
+    last_tone_ready  = tone_ready;
+    last_axi_outputs = axi_outputs();
+    edge_skip        = rst_n !== 1'b1;
   endtask
 
   // ==========================================================================
@@ -1099,15 +1178,18 @@ module tb_dmt_ec;
 
   // rst_n starts high, so that its assertion is an edge for every
   // asynchronously reset register
+  // The domains enter reset only at aligned edges after rst_n has been
+  // synchronized, so div_align waits 8 cycles after rst_n falls.
   task automatic power_on_reset();
     @(negedge clk_core);
     rst_n = 1'b0;
     idle_inputs();
-    wait_cycles(4);
+    wait_cycles(8);
     pulse_div_align(next_phase);
     wait_cycles(12);
     @(negedge clk_core);
     rst_n = 1'b1;
+    edge_watch = 1'b1;
     wait_cycles(8);
   endtask
 
@@ -1590,15 +1672,21 @@ module tb_dmt_ec;
 
   // rst_n in mid-traffic, with an out-of-phase div_align inside it
   task automatic system_reset_in_traffic();
+    longint hold_edge;
     stall_expected = 1'b1;
     check_mode = CHECK_OFF;
     @(negedge clk_core);
     rst_n = 1'b0;
+
+    // clk_half and clk_qtr resets at the first aligned edge from E4
+    hold_edge = cycle + 4;
+    while (phase_of(hold_edge) != 0)
+      hold_edge++;
     abort_scenario();
     stall_expected = 1'b0;
     rx_on = 1'b1;
     sym_last = -1;
-    wait_cycles(3);
+    wait_until(hold_edge);
     check_mode = CHECK_ZERO;
     hold_watch = 1'b1;
 
@@ -1681,14 +1769,60 @@ module tb_dmt_ec;
     release_read_done = 1'b1;
   endtask
 
-  // CTRL.RESTART alone, with registers, window and counters working
-  task automatic restart_in_traffic(input int replicas_before);
+  // first edges after the given one at which cln_data and tone_ready are 0
+  task automatic note_reset_edges(input longint from_edge, input string which);
+    int cln_offset;
+    int ready_offset;
+    wait_until(from_edge + 12);
+    cln_offset = -1;
+    ready_offset = -1;
+    for (int k = 12; k >= 1; k--) begin
+      if (cln_history[(from_edge + k) % 16] === 16'h0000)
+        cln_offset = k;
+      if (ready_history[(from_edge + k) % 16] === 1'b0)
+        ready_offset = k;
+    end
+    note($sformatf("after %s at edge %0d: cln_data 0 from edge +%0d, tone_ready 0 from edge +%0d", which, from_edge,
+                   cln_offset, ready_offset));
+  endtask
+
+  // CTRL written so that s_axi_bvalid rises at an edge of the given phase.
+  // A write of the value held gives the response latency to aim with.
+  task automatic aimed_ctrl_write(input logic [31:0] value, input int response_phase);
+    longint latency;
+    reg_write(REG_CTRL, ctrl_value);
+    latency = write_valid_edge - write_drive_edge;
+    @(half_drive);
+    while (phase_of(cycle + latency) != response_phase)
+      @(half_drive);
+    reg_write(REG_CTRL, value);
+    note($sformatf("CTRL = 0x%08h took effect at clk_core edge %0d (phase %0d)", value, write_valid_edge,
+                   phase_of(write_valid_edge)));
+    if (phase_of(write_valid_edge) != response_phase)
+      fail($sformatf("CTRL write response at phase %0d, aimed at phase %0d", phase_of(write_valid_edge),
+                     response_phase));
+  endtask
+
+  // CTRL.RESTART alone, with registers, window and counters working. With a
+  // response phase of 0 or 2, the receive stream must be running, so that
+  // cln_data and tone_ready fall at the reset and the edge watch sees when.
+  task automatic restart_in_traffic(input int replicas_before, input int response_phase);
     logic [31:0] value;
     logic [31:0] saved;
     longint      write_edge;
     stall_expected = 1'b1;
+    if (response_phase >= 0) begin
+      aimed_ctrl_write(ctrl_value | CTRL_RESTART, response_phase);
+      if (cln_history[write_valid_edge % 16] === 16'h0000 || ready_history[write_valid_edge % 16] !== 1'b1)
+        fail($sformatf("cln_data 0x%04h and tone_ready %b at the restart, so their reset edge is not seen",
+                       cln_history[write_valid_edge % 16], ready_history[write_valid_edge % 16]));
+      fork
+        note_reset_edges(write_valid_edge, "CTRL.RESTART");
+      join_none
+    end else begin
+      reg_write(REG_CTRL, ctrl_value | CTRL_RESTART);
+    end
     check_mode = CHECK_OFF;
-    reg_write(REG_CTRL, ctrl_value | CTRL_RESTART);
     write_edge = last_response_edge;
     abort_scenario();
     stall_expected = 1'b0;
@@ -2059,7 +2193,7 @@ module tb_dmt_ec;
     wait_until(last_tone_edge(2) - 1000);
     check_hi = int'(judged_sample()) + 1;
     note($sformatf("restart at sample %0d", check_hi));
-    restart_in_traffic(2);
+    restart_in_traffic(2, 0);
     expect_clipped(1, "CLIPPED in restart");
 
     // The replay leaves out symbol 2. Receive symbol 2 then finds the newest
@@ -2098,16 +2232,29 @@ module tb_dmt_ec;
     expect_status(STATUS_ALIGN_ERROR, 1'b0, "ALIGN_ERROR after an in-phase div_align");
     expect_counters(1, 0, 0, nsym, 0, "after an in-phase div_align");
 
-    // out-of-phase strobe with the ports quiet
-    check_hi = int'(judged_sample()) + 1;
-    abort_scenario();
-    rx_on = 1'b0;
+    // Out-of-phase strobe in receive traffic, with the west and north ports
+    // quiet. Cleaned samples are judged up to the last one driven before
+    // the strobe, which must hold until the reset takes it at the aligned
+    // edge.
+    check_hi = nsamp;
     expect_clipped(1, "CLIPPED before an out-of-phase div_align");
+    wait_judged(3 * SYMBOL_QTR + 600);
     fork
       status_after_datapath_release("an out-of-phase div_align");
     join_none
     pulse_div_align(2);
-    note($sformatf("out-of-phase div_align at edge %0d, aligned edge %0d", align_edge, aligned_edge));
+    check_hi = int'((align_edge - 2 - rx_t0) >>> 2) - RX_LATENCY + 1;
+    rx_on = 1'b0;
+    note($sformatf("out-of-phase div_align at edge %0d, aligned edge %0d, last sample judged %0d", align_edge,
+                   aligned_edge, check_hi - 1));
+    if (cln_history[align_edge % 16] === 16'h0000 || ready_history[align_edge % 16] !== 1'b1)
+      fail($sformatf("cln_data 0x%04h and tone_ready %b at the div_align, so their reset edge is not seen",
+                     cln_history[align_edge % 16], ready_history[align_edge % 16]));
+    fork
+      note_reset_edges(align_edge, "an out-of-phase div_align");
+    join_none
+    wait_until(aligned_edge);
+    abort_scenario();
     wait_until(aligned_edge + 2);
     check_mode = CHECK_ZERO;
     wait_until(aligned_edge + 24);
@@ -2338,7 +2485,7 @@ module tb_dmt_ec;
     // restart in receive symbol 2, H loaded again in reset
     check_hi = int'(judged_sample()) + 1;
     ctrl_value = ctrl_value & ~CTRL_ADAPT;
-    restart_in_traffic(3);
+    restart_in_traffic(3, 2);
     load_coefficients();
     release_restart(ctrl_value | CTRL_ADAPT, 1'b1, 0);
 
@@ -2380,7 +2527,8 @@ module tb_dmt_ec;
   // CTRL.ADAPT is 1 and no errors are sent, so windows pass without effect.
   // The replay ends with rx_sym 2, which opens the window of receive symbol
   // 1 in history store 0. Tracking then stops, no later window closes it,
-  // and its errors come only after symbol 5 has started in that store.
+  // and its errors come only after symbol 5 has started in that store. The
+  // run then goes on to a missing rx_sym in the lost case.
   task automatic test_missing();
     logic [31:0] value;
     load_case("short");
@@ -2400,7 +2548,7 @@ module tb_dmt_ec;
     wait_until(last_tone_edge(1) + 3000);
     expect_status(STATUS_ENGINE_BUSY, 1'b1, "ENGINE_BUSY before restart");
     expect_reg(REG_REPLICA_COUNT, 32'd1, '1, "REPLICA_COUNT before restart");
-    restart_in_traffic(1);
+    restart_in_traffic(1, -1);
     release_restart(ctrl_value & ~CTRL_RESTART, 1'b0, 0);
 
     // the replay, with one tracked receive symbol ahead of it
@@ -2436,6 +2584,40 @@ module tb_dmt_ec;
       if (value !== coef_init[k * 131])
         fail($sformatf("H[%0d] changed by a window without errors in time: 0x%08h", k * 131, value));
     end
+    lost_rx_sym();
+  endtask
+
+  // The lost case leaves out rx_sym 2 after a cancelled receive symbol 1,
+  // once buffer 2 has been chosen. The interpolator is not cleared, so the
+  // tail of receive symbol 1 and the samples of buffer 2 handed over before
+  // the expected rx_sym come out, and zeros follow. rx_sym 3 starts tracking
+  // again, so receive symbol 3 is not cancelled, and the choice ahead of
+  // the rx_sym after it finds no buffer left. Every cleaned sample is
+  // judged against the vectors.
+  task automatic lost_rx_sym();
+    abort_scenario();
+    load_case("lost");
+    if (lost != 2)
+      fail($sformatf("the lost case leaves out rx_sym %0d, the run expects 2", lost));
+    watchdog_cycles = cycle + 220000;
+    power_on_reset();
+    load_registers(1'b0);
+    plan_timeline(cycle + 64);
+    start_receive(0, nsym, nsamp);
+    fork
+      play_tones(0, nsym - 1, 0, 1'b0);
+    join_none
+
+    wait_until(rx_sym_edge(2) - 1000);
+    expect_status(STATUS_LOCKED, 1'b1, "LOCKED before the missing rx_sym");
+    expect_counters(0, 0, 0, 3, 0, "before the missing rx_sym");
+    wait_until(rx_sym_edge(2) + 1000);
+    expect_status(STATUS_LOCKED, 1'b0, "LOCKED after the missing rx_sym");
+    expect_counters(0, 0, 0, 3, 0, "after the missing rx_sym");
+    wait_until(rx_sym_edge(3) + 1000);
+    expect_status(STATUS_LOCKED, 1'b1, "LOCKED after the rx_sym that follows the loss");
+    wait_judged(nsamp - 1);
+    expect_counters(1, 0, 0, 3, 0, "after the lost case");
   endtask
 
   // ==========================================================================
