@@ -18,7 +18,9 @@ routed runs and their sign-off. R31 to R35 come from a reading of release
 clock gates that the power work added (spec 2.6), and R39 and R40 from the
 sign-off of r14. R41 to R47 come from an independent review of layout
 revision 2 (spec 13) before its first complete ECO run, and R48 to R50
-from a reading of release 1.2 ahead of that ECO.
+from a reading of release 1.2 ahead of that ECO. R51 to R53 are faults
+found in releases 1.2 and 1.3, and R54 to R58 come from an independent
+review of their fixes before the layout of release 1.4.
 
 The findings are listed below.
 
@@ -271,6 +273,49 @@ R50   Hold at fast (+0.010 ns) and clock pin slew  minor     The ECO adds no clo
                                                              its own domain. Both figures are
                                                              reported before and after in the
                                                              r18 record.
+R51   CTRL.RESTART or an out-of-phase div_align    serious   Each domain's reset register      bench edge watch in every run;
+      asserted the datapath reset through a                  asserts at an edge of its own     ``test=restart`` (bvalid at
+      clk_core register and the asynchronous set             clock: clk_half and clk_qtr at    phase 0), ``test=adapt``
+      of the clk_half and clk_qtr reset                      the aligned edge, clk_core at     (phase 2), ``test=align``;
+      registers, so cln_data changed half a                  the start of phase 1 (spec 2.4).  ``scripts/reset_timing.tcl``
+      clk_qtr cycle after its edge and clk_core              Every assertion path is timed
+      registers read by the other domains                    by the reset timing check.
+      changed at any phase. No timing check saw
+      the clear arcs.
+R52   rst_n cleared the request registers of the   serious   rst_n is synchronized on          ``scripts/reset_timing.tcl``
+      coefficient stores asynchronously, so A_MEN            clk_core for assertion too, and   (store input group);
+      and A_WEN could change inside the SRAM's               the store wrappers clear their    ``test=reset``
+      setup and hold window and a coefficient                request flags at a clock edge
+      could be lost.                                         (spec 2.4 and 12.2).
+R53   A missing rx_sym cleared the interpolator,   moderate  Only an unexpected rx_sym         ``test=missing`` on the case
+      so the tail of the last symbol and the                 clears it. The samples p[0] to    ``lost``, sample by sample;
+      samples of the chosen buffer already                   p[18] stay in the stream (spec    model self-test
+      handed over were replaced by zeros.                    8).
+R54   An out-of-phase div_align in the cycle       moderate  The phase counter's reset         ``test=align``
+      between the rise of the release flags and              window ends when the release
+      the release edge shortened a clk_qtr cycle             flags rise, so such a pulse
+      and split the release over three edges.                stretches the phase, sets
+      The fault was older than R51.                          ALIGN_ERROR and restarts the
+                                                             datapath (spec 2.3).
+R55   With the synchronized assertion, a           minor     div_align must not come in the    integration notes, sections 3
+      div_align 1 to 3 cycles after rst_n falls              first 8 clk_core cycles after     and 4; the bench keeps the
+      could shorten a clk_qtr cycle before the               rst_n falls (spec 2.3).           rule
+      domains were in reset.
+R56   The first fix still cleared the release      minor     The clk_core system reset         review simulation of
+      flags, the alignment error, the counters               register asserts at the start of  ``ec_clock_reset`` for every
+      and host_done at any phase on rst_n,                   phase 1, and the flags and the    phase; bench edge watch
+      against the crossing rules of spec 2.2.                alignment error clear
+                                                             synchronously.
+R57   Spec 2.4 gave the RESTART latency as 2       minor     Spec 2.4 lists the assertion and  this review
+      clk_half cycles and called rst_n                       release edges of every source,
+      asynchronous in assertion, and the                     and the integration notes the
+      integration notes asked no timing of rst_n.            minimum rst_n width and the port
+                                                             latency.
+R58   Spec 5.2 had the reader start playing 400    minor     Spec 5.2 and 8 say that the       ``test=missing``
+      cycles (25 samples) ahead, while p[i] is               buffer is chosen 400 cycles
+      handed over 288 cycles ahead, so the                   ahead and p[i] handed over 288
+      samples kept at a missing rx_sym were not              cycles ahead.
+      defined.
 ====  ===========================================  ========  ================================  ==============================
 
 2. Open Items

@@ -135,9 +135,9 @@ div_align is a one-cycle clk_core strobe. It is sampled at a clk_core edge
 E. The dividers are in phase when E is an aligned edge. In either case the
 next aligned edge after div_align falls exactly 4 clk_core cycles after E.
 
-* While rst_n is asserted, from the second edge that samples it low until
-  the release flags of section 2.4 rise, an out-of-phase div_align moves
-  the dividers and the phase counter to the aligned state directly. A
+* From the second edge that samples rst_n low until the release flags of
+  section 2.4 rise, an out-of-phase div_align moves the dividers and the
+  phase counter to the aligned state directly. A
   clock phase may be shortened, which is harmless once every domain is in
   reset.
 * At any other time an out-of-phase div_align holds the divider count for

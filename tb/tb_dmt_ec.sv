@@ -2208,11 +2208,96 @@ module tb_dmt_ec;
     expect_clipped(1, "CLIPPED after the replay");
   endtask
 
+  // --------------------------------------------------------------------------
+  // div_align between the release flags and the release edge
+  // --------------------------------------------------------------------------
+  // The strobe is sampled at the edge that starts phase 3 just before the
+  // release edge, where the release flags have risen, so it must stretch the
+  // divided clocks as after reset. The system resets then release at its
+  // aligned edge and the datapath resets 4 cycles later. The ready outputs
+  // rise at the first clk_half edge after each release. A constant receive
+  // sample shows the first clk_qtr capture after the datapath release.
+
+  localparam logic [15:0] LATE_ALIGN_SAMPLE = 16'h0A5C;
+
+  task automatic late_align_reset();
+    longint release_edge;
+    longint system_edge;
+    longint datapath_edge;
+    longint axi_ready_edge;
+    longint tone_ready_edge;
+    longint cln_edge;
+    logic [2:0]  axi_ready;
+    logic [31:0] value;
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    idle_inputs();
+    rx_held = 1'b1;
+    rx_data = LATE_ALIGN_SAMPLE;
+    wait_cycles(8);
+    pulse_div_align(next_phase);
+    wait_cycles(12);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    edge_watch = 1'b1;
+
+    // second aligned edge from R3, with R1 the next edge
+    release_edge = cycle + 3;
+    while (phase_of(release_edge) != 0)
+      release_edge++;
+    release_edge += 4;
+    wait_until(release_edge - 3);
+    pulse_div_align(3);
+    system_edge = align_edge + 4;
+    datapath_edge = align_edge + 8;
+    note($sformatf("div_align sampled at edge %0d, in phase 3 before the release edge %0d, aligned edge %0d",
+                   align_edge, release_edge, aligned_edge));
+    if (align_edge != release_edge - 1 || aligned_edge != system_edge)
+      fail("div_align not sampled in the phase 3 cycle before the release edge");
+
+    // first edges with the ports ready and the sample on cln_data
+    axi_ready_edge = -1;
+    tone_ready_edge = -1;
+    cln_edge = -1;
+    axi_ready = '0;
+    while (cycle < datapath_edge + 24) begin
+      @(negedge clk_core);
+      if (axi_ready_edge < 0 && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000) begin
+        axi_ready_edge = cycle;
+        axi_ready = {s_axi_awready, s_axi_wready, s_axi_arready};
+      end
+      if (tone_ready_edge < 0 && tone_ready === 1'b1)
+        tone_ready_edge = cycle;
+      if (cln_edge < 0 && cln_data === LATE_ALIGN_SAMPLE)
+        cln_edge = cycle;
+    end
+    rx_held = 1'b0;
+    note($sformatf("after a late div_align: AXI ready from edge %0d, tone_ready from edge %0d, cln_data from edge %0d",
+                   axi_ready_edge, tone_ready_edge, cln_edge));
+    if (axi_ready_edge != system_edge + 2 || axi_ready !== 3'b111)
+      fail($sformatf("AXI ready outputs {awready, wready, arready} rose to %b at edge %0d, expected 111 at %0d",
+                     axi_ready, axi_ready_edge, system_edge + 2));
+    if (tone_ready_edge != datapath_edge + 2)
+      fail($sformatf("tone_ready rose at edge %0d, expected %0d", tone_ready_edge, datapath_edge + 2));
+    if (cln_edge != datapath_edge + 4 + 4 * RX_LATENCY)
+      fail($sformatf("first receive sample on cln_data at edge %0d, expected %0d from the capture at %0d", cln_edge,
+                     datapath_edge + 4 + 4 * RX_LATENCY, datapath_edge + 4));
+
+    // STATUS and registers after the restart
+    reg_read(REG_STATUS, value);
+    if ((value & 32'h0000_0703) !== 32'h0000_0001)
+      fail($sformatf("STATUS after a late div_align: 0x%08h", value));
+    expect_reg(REG_ID, BLOCK_ID, '1, "ID after a late div_align");
+    expect_reg(REG_CTRL, CTRL_RESET, '1, "CTRL after a late div_align");
+    reg_write(REG_STATUS, 32'h0000_0001);
+    expect_reg(REG_STATUS, 32'd0, 32'h0000_0703, "STATUS after clearing ALIGN_ERROR");
+  endtask
+
   task automatic test_align();
     logic [31:0] value;
     load_case("short");
     watchdog_cycles = 280000;
-    power_on_reset();
+    late_align_reset();
     load_registers(adapt != 0);
     plan_timeline(cycle + 64);
     start_receive(0, nsym, 3 * SYMBOL_QTR);
