@@ -283,7 +283,12 @@ power-breakdown:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff clean
+.PHONY: signoff reset-timing clean
+
+# Reset assertion through clear and set pins, at both corners
+reset-timing: $(FLOW_DIR)/final.odb
+	RESET_TIMING_ODB=$(FLOW_DIR)/final.odb \
+	    openroad -no_init -no_splash -exit scripts/reset_timing.tcl
 
 # The sign-off run and the project's own checks on the final design; the
 # target fails when any of them fails. A run that renews runs/signoff.csv
@@ -301,6 +306,9 @@ signoff: views
 	CLOCK_ODB=$(FLOW_DIR)/final.odb \
 	CLOCK_SPEF_SLOW=$(VIEWS)/dmt_ec_slow.spef CLOCK_SPEF_FAST=$(VIEWS)/dmt_ec_fast.spef \
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
+	RESET_TIMING_ODB=$(FLOW_DIR)/final.odb \
+	RESET_TIMING_SPEF_SLOW=$(VIEWS)/dmt_ec_slow.spef RESET_TIMING_SPEF_FAST=$(VIEWS)/dmt_ec_fast.spef \
+	    openroad -no_init -no_splash -exit scripts/reset_timing.tcl || status=1; \
 	FLOORPLAN_ODB=$(FLOW_DIR)/final.odb \
 	    openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl || status=1; \
 	openroad -python -no_init -exit scripts/check_floorplan.py $(FLOW_DIR)/final.odb --routed || status=1; \

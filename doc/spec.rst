@@ -81,7 +81,10 @@ The divider registers run from the clk_core pin at all times and are
 never reset by rst_n, so they follow div_align while rst_n is asserted.
 They feed only the clock muxes and their own next state. They are clock
 generators that scan mode bypasses, so they are left out of the scan
-chains. The div_align
+chains. In shift mode rst_n reaches their data input through the phase
+counter's reset window (section 2.3), which is harmless there, because the
+clock muxes bypass them, and the sign-off configuration lists them as
+registers clocked apart from the trees. The div_align
 capture register is an ordinary sink of the clk_core tree, because its port
 path must be clocked near the mean insertion delay. Its output reaches the
 divider registers on the next edge, a path from the tree back to the root

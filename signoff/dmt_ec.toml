@@ -55,6 +55,14 @@ modes = ["shift"]
 reason = "in shift mode the domain resets follow rst_n through the bypass muxes, as scan test requires"
 
 # =============================================================================
+# Clocks
+# =============================================================================
+
+[[timing.offset]]
+name = ["u_clock_reset.half_divider_q*", "u_clock_reset.qtr_divider_q*"]
+reason = "the divider registers are clock generators clocked from the root ahead of the trees (specification, section 2.1); in shift mode rst_n reaches their data input through the phase counter's reset window, while the scan clock muxes bypass them, so their value reaches no register there"
+
+# =============================================================================
 # Structure
 # =============================================================================
 
