@@ -283,7 +283,15 @@ power-breakdown:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff reset-timing clean
+.PHONY: signoff reset-timing store-inputs store-inputs-fails clean
+
+# RTL and final netlist side by side from reset, every macro input and
+# port compared, and the same on a netlist with one mask bit swapped
+store-inputs: $(FLOW_DIR)/final.v
+	scripts/store_inputs.sh $(FLOW_DIR)/final.v
+
+store-inputs-fails: $(FLOW_DIR)/final.v
+	scripts/store_inputs.sh --bad --out build/checks/store_inputs_bad $(FLOW_DIR)/final.v
 
 # Reset assertion through clear and set pins, at both corners
 reset-timing: $(FLOW_DIR)/final.odb
@@ -303,6 +311,7 @@ signoff: views
 	fi; \
 	scripts/xcheck.sh $(FLOW_DIR)/final.v || status=1; \
 	scripts/scan_shift.sh $(FLOW_DIR)/final.v || status=1; \
+	scripts/store_inputs.sh $(FLOW_DIR)/final.v || status=1; \
 	CLOCK_ODB=$(FLOW_DIR)/final.odb \
 	CLOCK_SPEF_SLOW=$(VIEWS)/dmt_ec_slow.spef CLOCK_SPEF_FAST=$(VIEWS)/dmt_ec_fast.spef \
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
