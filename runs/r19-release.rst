@@ -159,12 +159,33 @@ check, without the system group and the store multicycle, read -0.464 ns
 at the coefficient store gate enables; the slot proof of the two cycles is
 in the script and the README.
 
-STORE_INPUTS_RESULT
+``scripts/store_inputs.sh`` compares the RTL with the final netlist in one
+Icarus simulation from reset: random traffic on every input, host reads
+and writes of the coefficient window and a mid-run rst_n, with every
+macro input bit (2,820) and every output port but scan_out compared at
+each clk_core edge. On r19's netlist (seed 1) it printed::
+
+    STORE compared 6985 cycles, 13970 samples of 2820 macro input bits and 59 port bits
+    STORE u_coef0      85 writes    165 reads
+    STORE u_coef1      73 writes    131 reads
+    STORE PASS: RTL and netlist agree at every macro input and port
+
+The replica stores are never accessed in that run and the ifft stores
+are only written, so their address, data and mask pins are compared only
+where the netlist is known. With ``--bad`` it rewires A_BM[63] of
+``u_coef1.u_ram`` in a copy and failed at that pin in cycle 819, as it
+must.
 
 6. Rebuild
 ==========
 
-REBUILD_RESULT
+The clean clone of ``7e5d677`` rebuilt every stage from an empty build
+folder (``make views``, 8 threads, beside the sign-off run). Its
+``final.def`` and ``final.v`` are byte for byte those of r19's flow at
+``118517a``, its route stage's SPEF differs only in the date line, and its
+GDS holds the same layout (KLayout's layout comparison found no
+difference; the files differ in their time stamps). So ``make`` rebuilds
+release 1.4 exactly from the build commit.
 
 7. Not Checked
 ==============

@@ -81,3 +81,9 @@ r18-release,route,64650,8988,51.9,0.079,0.000,-0.178,,0,3.777
 r18-release,signoff,,,51.9,0.079,,0.010,,0,3.777
 r18-release-rev2,rev2,64985,,52.0,0.079,0.000,0.036,,0,3.777
 r18-release-rev2,signoff,,,52.0,0.079,,0.011,,0,3.777
+r19-release,place,60719,6776,49.7,-0.239,-0.883,-0.710,,,3.777
+r19-release,clock_tree,63972,8484,51.6,-0.054,-0.087,0.115,,,3.777
+r19-release,global_route,,,,-0.615,-46.471,0.034,,,3.777
+r19-release,route,64731,9014,52.0,-0.038,-0.038,-0.179,,0,3.777
+r19-release,final,64789,9065,52.0,0.030,0.000,-0.179,,0,3.777
+r19-release,signoff,,,52.0,0.030,,0.003,,0,3.777

@@ -20,13 +20,34 @@ set block [ord::get_db_block]
 set sdc_log ""
 tee -variable sdc_log -quiet read_flow_constraints
 
+# The first stage of the rst_n synchronizer takes only rst_n, which has no
+# clock and is bounded by set_max_delay, so the timer lists its data pin
+# as unconstrained. Any other endpoint fails.
+set synchronizer_inputs {u_clock_reset.u_reset_sync.first_q*/D}
 set setup_log ""
 tee -variable setup_log -quiet \
     "check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks"
+set unconstrained {}
 foreach line [split $setup_log \n] {
-    if {[string trim $line] ne ""} {
-        fail unconstrained [string trim $line]
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+        continue
     }
+    set listed 0
+    foreach pattern $synchronizer_inputs {
+        if {[string match $pattern $line]} {
+            set listed 1
+        }
+    }
+    if {!$listed} {
+        lappend unconstrained $line
+    }
+}
+foreach line $unconstrained {
+    fail unconstrained $line
+}
+if {[llength $unconstrained] > 0} {
+    fail unconstrained "[llength $unconstrained] unconstrained endpoints"
 }
 
 # rst_n has no clock, only a bound by set_max_delay
