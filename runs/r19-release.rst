@@ -75,11 +75,18 @@ stage; the routed design meets every one of them (section 4).
 4. Sign-off
 ===========
 
-The recording run printed::
+The first recording run, at ``7e5d677``, printed::
 
     SIGNOFF FAIL dmt_ec (not signed off): 28 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults, record
 
-Every check but ``rtl`` passed. In ``rtl`` the ports, outputs, registers
+With the rtl random runs pending as a tool limit and the stand-in check
+added, ``make signoff SIGNOFF_FLAGS=--record`` at ``ddb6a39``, on the same
+build, printed::
+
+    SIGNOFF OPEN dmt_ec (not signed off): 28 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults, record
+
+and every own script passed. ``signoff run --release`` was not run,
+since it allows nothing open. Every check but ``rtl`` passed. In ``rtl`` the ports, outputs, registers
 (7,332 of 7,405 next states proved, the rest of the interpolator resting
 on random runs), clocks, resets and macros (2,820 of 2,820 inputs proved)
 passed, and the random runs failed::
@@ -134,9 +141,14 @@ The own scripts passed in the same make call::
 
     XCHECK PASS: 11 outputs known in 401 cycles from 16 cycles after reset release
     scan_shift: PASS
+    store_inputs: PASS
     clock_report: PASS
     reset_timing: PASS, 75 endpoints open, listed
+    floorplan_figures: PASS
     check_floorplan: pass
+
+``make views-check`` passed on the same build, with a largest difference
+of 0.008 ns at a single port between the models and flat timing.
 
 The reset timing check is new. Its figures before and after the fixes
 are below (slack in ns at slow, ``runs/reset_timing_before.txt`` and

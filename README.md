@@ -20,14 +20,28 @@ ones at the start of phase 1, and the coefficient stores clear their
 request flags at a clock edge, so that cln_data, cln_sym, tone_ready and
 the AXI outputs change only at their own clock edges and every coefficient
 survives rst_n. A missing rx_sym no longer clears the interpolator
-(specification, sections 2.4 and 8). Its build commit is `{{COMMIT}}`, and
-run r19 built it. {{SIGNOFF_SENTENCE}}
+(specification, sections 2.4 and 8). Its build commit is `ddb6a39`, and
+run r19 built it: the flow on a clean clone of `118517a`, whose flow
+inputs are the same, and `make signoff SIGNOFF_FLAGS=--record` at
+`ddb6a39`, which printed
+`SIGNOFF OPEN dmt_ec (not signed off): 28 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults, record`.
+A clean build of `7e5d677`, with the same flow inputs, gave the same
+`final.def` and `final.v` byte for byte. **Release 1.4 is not signed
+off.** Every check passes but the random runs of the sign-off RTL
+comparison, which print 188 differences at the mask pins of one
+coefficient store, in cycle 0 of 3 of 64 runs that start from random
+register states, while every formal item of that check passes. That item
+stands in `signoff/pending` as a tool limit, and the project's own
+comparison of RTL and netlist from reset (`scripts/store_inputs.sh`)
+stands in for it and passes. The project's own scripts passed in the same
+make call. The commits after `ddb6a39` change the placement check of CI,
+documents and records only.
 
 The releases are listed below.
 
 | Release | Build commit | Run | Layout | Status |
 |---|---|---|---|---|
-| 1.4 | `{{COMMIT}}` | r19 (`runs/r19-release.rst`) | complete layout of the mended RTL | {{STATUS14}} |
+| 1.4 | `ddb6a39` | r19 (`runs/r19-release.rst`) | complete layout of the mended RTL | not signed off: SIGNOFF OPEN on one tool row (rtl random runs) |
 | 1.3 | `1197673` | r18 (`runs/r18-release.rst`) | functional ECO on 1.2 (layout revision 2) | signed off; holds the faults R51 to R53 |
 | 1.2 | `d660671`, rebuilt unchanged at `1197673` | r16, r18 | complete layout | signed off; holds the faults R51 to R53 and no CLIPPED |
 | 1.1 | `4c98834` | r13 | complete layout | signed off |
@@ -53,7 +67,7 @@ off, and only SIGNOFF PASS counts as signed off.
 
 Times are at the slow corner (1.08 V, 125 C) with 5% OCV unless marked.
 The targets of the specification are compared below with the measured
-results of release 1.4 (run r19, sign-off at `{{COMMIT}}`) and release 1.3
+results of release 1.4 (run r19, sign-off at `ddb6a39`) and release 1.3
 (run r18 at `1197673`).
 
 | Target | Limit | Release 1.4, r19 | Release 1.3, r18 | Status |
@@ -75,10 +89,10 @@ results of release 1.4 (run r19, sign-off at `{{COMMIT}}`) and release 1.3
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | met |
 | Antenna, DRC, LVS, routing, parasitics | no marker | all pass | all pass | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.8%, branches 98.8%; 28 of 30 and 18 of 20 caught | coverage pass; 29 of 30 and 19 of 20 caught | met |
-| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl: every formal item passes, the random runs print 188 differences at u_coef1 A_BM, pending as a tool limit with `scripts/store_inputs.sh` standing in | 24 of 24; equiv pass; rtl pass | {{RTL_STATUS}} |
+| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl: every formal item passes, the random runs print 188 differences at u_coef1 A_BM, pending as a tool limit with `scripts/store_inputs.sh` standing in | 24 of 24; equiv pass; rtl pass | open (tool row) |
 | Reset assertion timing (`scripts/reset_timing.tcl`, specification, section 2.4) | ports and store inputs met | ports +2.742 ns setup and +0.632 ns hold; store inputs +6.458 ns with two cycles; 75 system endpoints open (up to -2.78 ns) | not checked; the old design reads -16.402 ns at cln_data (`runs/reset_timing_before.txt`) | met, with listed open items |
 | Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.008 ns; abstract check pass (`make views-check` on the r19 build) | 0.003 ns | met |
-| CI on a clean checkout, empty HOME | about 20 minutes | {{CI}} | 1,067 s | {{CI_STATUS}} |
+| CI on a clean checkout, empty HOME | about 20 minutes | 1,014 s (`.ci/run` at `a7720ed` on a clean clone with an empty HOME, while the sign-off run used 8 of the 15 cores) | 1,067 s | met |
 
 Of the project's own scripts in r19, the four-state check, the scan shift
 of all 8 chains, the clock report, the reset timing check, the floorplan
@@ -185,9 +199,12 @@ interface specification. It has twelve runs (workload, saturate, spread,
 reset, restart, align, latency, reader, adapt, host, missing, axi) that check
 every cleaned sample and the final coefficients against the vectors of the
 bit-exact reference model `model/dmt_ec_model.py`. The project's own checks
-are listed below. Each of them but the tree checks is shown failing on a
-bad case by `tests/check_scripts.sh`, `make check-floorplan-fails` or
-`make views-check-fails`. The tree checks have no committed bad case; they
+are listed below. Each of them but the tree checks and the reset timing
+check is shown failing on a bad case by `tests/check_scripts.sh`,
+`make check-floorplan-fails`, `make views-check-fails` or
+`make store-inputs-fails`. The reset timing check failed on release 1.2's
+routed database, rebuilt from `ef4e2e3` (`runs/reset_timing_before.txt`),
+which is not committed. The tree checks have no committed bad case; they
 failed on the trial trees of r05 (`runs/r05-closure.rst`). The wire fit
 reads a routed database and its SPEF, which are not committed, so its
 bad cases were run by hand on r06: a SPEF cut at 30 MB (29,450 nets
@@ -334,10 +351,19 @@ build folder. Runs are pinned to 8 threads.
   released, although the dividers still jump until the release flags
   rise. No run sends div_align in that window, which the integration
   notes forbid.
+* Release 1.4 is not signed off. The sign-off RTL comparison's random
+  runs print 188 differences at u_coef1.u_ram/A_BM, in cycle 0 of 3 of
+  64 runs, while its formal items prove every macro input equal and the
+  gate-level bench passes. The netlist holds one register for each half
+  of that store's mask register, whose RTL bits synthesis merged; release
+  1.2's build passes the same check, where those bits stay unknown in the
+  random runs. The cause inside the tool's random runs was not found. The
+  item is pending as a tool limit, `scripts/store_inputs.sh` stands in,
+  and `signoff run --release` was not run, since it allows nothing open.
 * Releases 1.1 to 1.3 each have their own passing builds (r13; r16 and
-  r18; r18). Release 1.4 passed in r19, whose flow stages were built at
-  `118517a` with flow inputs equal to those of the build commit
-  (`runs/r19-release.rst`).
+  r18; r18). Release 1.4's flow stages were built at `118517a`, with flow
+  inputs equal to those of the build commit, and a clean build of
+  `7e5d677` gave the same database (`runs/r19-release.rst`).
 * Hold at the fast corner is +0.003 ns in r19, in both modes, and setup
   at slow +0.030 ns. Both are thin. The ECO stage's hold rounds read
   +0.003 ns at fast and passed the database on unchanged, since a round
