@@ -325,3 +325,12 @@ R15 leaves the images of tones 897 to 1,023 on receive tones 1,025 to
 1,151. No filter at 8.832 MS/s can remove them, because each tone and its
 image are symmetric about 4.416 MHz. It is open with the owner of the
 requirements.
+
+R51's fix leaves reset-domain crossings from the clk_core datapath reset
+into the system level. The counters and the register file keep running
+through a datapath reset and sample event, tag and status registers that
+it clears, and 75 such endpoints (REPLICA_LATENCY, REPLICA_CYCLES,
+LATE_COUNT, counter interval and gate registers, STATUS bits 8 and 9)
+miss one clk_core cycle by up to 2.78 ns at the slow corner through the
+clear tree. ``scripts/reset_timing.tcl`` lists them as open. Clearing the
+source registers synchronously would remove them, in a later layout.
