@@ -94,9 +94,10 @@ passed, and the random runs failed::
     fail random: 188 differences from the RTL in 64 random runs of 20000 cycles:
       u_coef1.u_ram/A_BM[1] in cycle 0, u_coef1.u_ram/A_BM[2] in cycle 0, ... and 183 more
 
-The same check on release 1.2's build (``ef4e2e3``, this session's
-signoff) passes, with the note that the RTL's A_BM bits of the stores are
-always unknown in its random cycles and not compared there. The netlist
+The same check on release 1.2's build (``ef4e2e3``, with the same
+``signoff``) passes, with the note that 249 A_BM pins of the stores
+(u_ifft1's first among them) are always unknown in the RTL's random
+cycles and not compared there; r19's run prints no such note. The netlist
 holds one register for each half of the store's mask register, which
 synthesis merged because their inputs are equal by construction, in both
 designs. The cause of the difference inside the random runs was not

@@ -355,9 +355,10 @@ build folder. Runs are pinned to 8 threads.
   runs print 188 differences at u_coef1.u_ram/A_BM, in cycle 0 of 3 of
   64 runs, while its formal items prove every macro input equal and the
   gate-level bench passes. The netlist holds one register for each half
-  of that store's mask register, whose RTL bits synthesis merged; release
-  1.2's build passes the same check, where those bits stay unknown in the
-  random runs. The cause inside the tool's random runs was not found. The
+  of that store's mask register, whose RTL bits synthesis merged. Release
+  1.2's build passes the same check; its random runs leave 249 mask pins
+  of the stores unknown in the RTL and do not compare them, while r19's
+  print no such note. The cause inside the tool's random runs was not found. The
   item is pending as a tool limit, `scripts/store_inputs.sh` stands in,
   and `signoff run --release` was not run, since it allows nothing open.
 * Releases 1.1 to 1.3 each have their own passing builds (r13; r16 and
