@@ -56,6 +56,7 @@ module dmt_ec
   logic                   sys_core_rst_n;
   logic                   sys_half_rst_n;
   logic                   dp_core_rst_n;
+  logic                   dp_core_clear_n;
   logic                   dp_half_rst_n;
   logic                   dp_qtr_rst_n;
   logic                   datapath_reset;
@@ -247,6 +248,7 @@ module dmt_ec
     .sys_core_rst_n (sys_core_rst_n),
     .sys_half_rst_n (sys_half_rst_n),
     .dp_core_rst_n  (dp_core_rst_n),
+    .dp_core_clear_n (dp_core_clear_n),
     .dp_half_rst_n  (dp_half_rst_n),
     .dp_qtr_rst_n   (dp_qtr_rst_n),
     .datapath_reset (datapath_reset),
@@ -449,7 +451,7 @@ module dmt_ec
   ec_tone_intake u_tone_intake (
     .clk            (core_clock),
     .clk_half       (half_clock),
-    .dp_core_rst_n  (dp_core_rst_n),
+    .dp_core_clear_n (dp_core_clear_n),
     .dp_half_rst_n  (dp_half_rst_n),
     .scan_en        (scan_en),
     .phase          (intake_phase),
@@ -488,7 +490,7 @@ module dmt_ec
   ec_lms u_lms (
     .clk              (core_clock),
     .clk_half         (half_clock),
-    .dp_core_rst_n    (dp_core_rst_n),
+    .dp_core_clear_n  (dp_core_clear_n),
     .dp_half_rst_n    (dp_half_rst_n),
     .scan_en          (scan_en),
     .phase            (lms_phase),
@@ -529,7 +531,7 @@ module dmt_ec
 
   ec_fft u_fft (
     .clk             (core_clock),
-    .rst_n           (dp_core_rst_n),
+    .clear_n         (dp_core_clear_n),
     .scan_en         (scan_en),
     .phase           (fft_phase),
     .sym_pending     (sym_pending),
@@ -577,7 +579,7 @@ module dmt_ec
 
   ec_replica_reader u_replica_reader (
     .clk              (core_clock),
-    .dp_core_rst_n    (dp_core_rst_n),
+    .dp_core_clear_n  (dp_core_clear_n),
     .phase            (reader_phase),
     .rx_sym_q         (rx_sym_q),
     .pass_start       (pass_start),

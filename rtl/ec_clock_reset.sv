@@ -16,6 +16,7 @@ module ec_clock_reset (
   output logic       sys_core_rst_n,
   output logic       sys_half_rst_n,
   output logic       dp_core_rst_n,
+  output logic       dp_core_clear_n,
   output logic       dp_half_rst_n,
   output logic       dp_qtr_rst_n,
   output logic       datapath_reset,
@@ -47,6 +48,7 @@ module ec_clock_reset (
   logic       sys_core_held_q;
   logic       sys_half_held_q;
   logic       dp_core_held_q;
+  logic       dp_core_clear_q;
   logic       dp_half_held_q;
   logic       dp_qtr_held_q;
   logic       align_pending_q;
@@ -209,6 +211,20 @@ module ec_clock_reset (
     dp_half_held_q <= ~dp_release_q;
   end
 
+  // Synchronous clear of the clk_core registers of the engine, the reader,
+  // the LMS and the tone intake, which the counters, the register file and
+  // the coefficient port read while they keep running. It follows the
+  // release flag at the aligned edge, like the clk_half and clk_qtr
+  // registers, so the registers that it clears take their reset values at
+  // the start of phase 1 and keep them through the aligned edge of the
+  // release, the edges of dp_core_held_q. It clears through data pins
+  // alone, so every path from it is timed in one clk_core cycle.
+  always_ff @(posedge core_clock) begin
+    if (aligned_edge) begin
+      dp_core_clear_q <= ~dp_release_q;
+    end
+  end
+
   always_ff @(posedge qtr_clock) begin
     dp_qtr_held_q <= ~dp_release_q;
   end
@@ -219,6 +235,7 @@ module ec_clock_reset (
   assign dp_core_rst_n  = scan_mode ? rst_n : ~dp_core_held_q;
   assign dp_half_rst_n  = scan_mode ? rst_n : ~dp_half_held_q;
   assign dp_qtr_rst_n   = scan_mode ? rst_n : ~dp_qtr_held_q;
+  assign dp_core_clear_n = ~dp_core_clear_q;
 
   // Datapath reset state for STATUS, a clk_half register
   assign datapath_reset = dp_half_held_q;

@@ -6,7 +6,7 @@ module ec_fft
   import ec_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        clear_n,
   input  logic        scan_en,
   input  logic [1:0]  phase,
 
@@ -85,9 +85,11 @@ module ec_fft
   assign start_buffer  = (&sym_pending) ? sym_oldest : sym_pending[1];
   assign start_request = (state == STATE_IDLE) && (|sym_pending) && !playing[start_buffer];
 
+  // The gate is open in reset, so that the synchronous clear reaches every
+  // register behind it.
   ec_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (running | engine_busy | start_request),
+    .enable      (running | engine_busy | start_request | ~clear_n),
     .test_enable (scan_en),
     .gated_clock (gated_clock)
   );
@@ -107,8 +109,8 @@ module ec_fft
 
   // tone_phase is a register of its own, set and cleared with STATE_TONE,
   // because it selects the split arithmetic on the engine's longest path.
-  always_ff @(posedge gated_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gated_clock) begin
+    if (!clear_n) begin
       state       <= STATE_IDLE;
       tone_phase  <= 1'b0;
       stage       <= 4'd0;
@@ -175,8 +177,8 @@ module ec_fft
 
   // engine_busy is read on clk_half, so it follows running at the end of
   // phase 0 or 2 only. The clock gate stays open until it has caught up.
-  always_ff @(posedge gated_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gated_clock) begin
+    if (!clear_n) begin
       engine_busy <= 1'b0;
     end else if (!phase[0]) begin
       engine_busy <= running;
@@ -211,8 +213,8 @@ module ec_fft
 
   assign tone_advance = tone_phase && (phase == PHASE_0);
 
-  always_ff @(posedge gated_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gated_clock) begin
+    if (!clear_n) begin
       issue_pair    <= 10'd0;
       issue_active  <= 1'b0;
       fetch_valid   <= 1'b0;
@@ -265,8 +267,8 @@ module ec_fft
   // u_coef0 word k/2 serves pairs k and k+1. u_coef1 holds H[1024-k] at word
   // (512-k)/2, read on odd k. History words are read once going up for X[k]
   // and once going down for X[1024-k], which also covers X[512].
-  always_ff @(posedge gated_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gated_clock) begin
+    if (!clear_n) begin
       pass_coef0_req  <= 1'b0;
       pass_coef0_addr <= 8'd0;
       pass_coef1_req  <= 1'b0;
@@ -736,8 +738,8 @@ module ec_fft
 
   logic ifft_write;
 
-  always_ff @(posedge gated_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gated_clock) begin
+    if (!clear_n) begin
       ifft0_req  <= 1'b0;
       ifft1_req  <= 1'b0;
       ifft_write <= 1'b0;
@@ -782,8 +784,8 @@ module ec_fft
   assign replica_slot   = output_phase && step >= 10'd5 && step <= 10'd516;
   assign replica_source = (^replica_word) ? transport1 : transport0;
 
-  always_ff @(posedge gated_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gated_clock) begin
+    if (!clear_n) begin
       repl_wr_req  <= 4'd0;
       repl_wr_addr <= 8'd0;
     end else begin
@@ -806,8 +808,8 @@ module ec_fft
   // ==========================================================================
 
   // Released once the words of the last pair are captured
-  always_ff @(posedge gated_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gated_clock) begin
+    if (!clear_n) begin
       hist_release <= 2'b00;
     end else begin
       hist_release <= 2'b00;

@@ -5,7 +5,7 @@
 module ec_lms (
   input  logic        clk,
   input  logic        clk_half,
-  input  logic        dp_core_rst_n,
+  input  logic        dp_core_clear_n,
   input  logic        dp_half_rst_n,
   input  logic        scan_en,
   input  logic [1:0]  phase,
@@ -173,8 +173,8 @@ module ec_lms (
   // Control copies
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       adapt_q <= 1'b0;
       step_q  <= 5'd0;
     end else if (sample) begin
@@ -202,8 +202,8 @@ module ec_lms (
   assign next_held  = sym_valid[tag_now[0]] & ((tag_now[0] ? sym_tag1 : sym_tag0) == (tag_now + 2'd2));
   assign passed_now = (window_passed_q & ~window_event) | next_held;
 
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       window_open_q   <= 1'b0;
       window_tag_q    <= 2'd0;
       window_count_q  <= 10'd0;
@@ -236,8 +236,8 @@ module ec_lms (
   assign lms_hist_bank = a_tag_q[0];
   assign lms_hist_addr = a_index_q[9:2];
 
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       a_valid_q     <= 1'b0;
       b_valid_q     <= 1'b0;
       late_event    <= 1'b0;
@@ -264,8 +264,8 @@ module ec_lms (
   // reads its coefficient in the phase 0 slot of the next group and writes
   // it in the phase 2 slot of the group after. A coefficient is open from
   // that read through that write.
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       c_valid_q     <= 1'b0;
       read_valid_q  <= 1'b0;
       write_valid_q <= 1'b0;
@@ -299,7 +299,7 @@ module ec_lms (
 
   // Open in reset as well, for simulations that start in reset
   assign pipe_enable = err_valid_q | a_valid_q | b_valid_q | c_valid_q | read_valid_q | write_valid_q
-                     | ~dp_core_rst_n;
+                     | ~dp_core_clear_n;
 
   ec_clock_gate u_pipe_gate (
     .clk         (clk),
@@ -374,8 +374,8 @@ module ec_lms (
   end
 
   // Accumulator controls for phases 1 and 3, and the G_I capture in phase 1
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       accumulate_q    <= 1'b0;
       gradient_load_q <= 1'b0;
     end else begin

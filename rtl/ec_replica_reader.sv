@@ -6,7 +6,7 @@ module ec_replica_reader
   import ec_pkg::*;
 (
   input  logic        clk,
-  input  logic        dp_core_rst_n,
+  input  logic        dp_core_clear_n,
   input  logic [1:0]  phase,
 
   // Receive symbol strobe, clk_qtr port register
@@ -132,8 +132,8 @@ module ec_replica_reader
   assign sym_missing  = expected && !rx_sym_q;
   assign track_break  = (sym_seen && !expected) || sym_missing;
 
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       count    <= '0;
       tracking <= 1'b0;
     end else begin
@@ -163,8 +163,8 @@ module ec_replica_reader
   assign choose    = tracking && (count == 16'(CHOICE_COUNT)) && !sym_seen;
   assign candidate = complete[newest] && !newest_played;
 
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       complete      <= '0;
       newest        <= 1'b0;
       newest_played <= 1'b0;
@@ -188,8 +188,8 @@ module ec_replica_reader
     end
   end
 
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       next_valid  <= 1'b0;
       next_buffer <= 1'b0;
       next_tag    <= '0;
@@ -212,8 +212,8 @@ module ec_replica_reader
 
   // A symbol counts as cancelled only when it ran its full length with a
   // replica, so a restart reports the symbol it cuts short as uncancelled.
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       symbol_cancelled <= 1'b0;
       symbol_tag       <= '0;
       window_event     <= 1'b0;
@@ -244,8 +244,8 @@ module ec_replica_reader
   assign last_read  = read_now && wrapped && (read_word == 9'd511);
   assign read_store = {play_buffer, read_word[8]};
 
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       play_active <= 1'b0;
       play_buffer <= 1'b0;
       read_word   <= '0;
@@ -268,8 +268,8 @@ module ec_replica_reader
     end
   end
 
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       playing <= '0;
     end else begin
       for (int buffer = 0; buffer < 2; buffer++) begin
@@ -326,8 +326,8 @@ module ec_replica_reader
   // and source_store are therefore stable for two cycles ahead of every
   // load of played_data, which the constraints give as a multicycle path,
   // because these nets run around the replica macros.
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       source_active <= 1'b0;
       source_store  <= '0;
     end else if (track_break) begin
@@ -354,7 +354,7 @@ module ec_replica_reader
 
   // Multicycle hand-off check
   always @(posedge clk) begin
-    if (dp_core_rst_n && sample_slot && !track_break && source_active) begin
+    if (dp_core_clear_n && sample_slot && !track_break && source_active) begin
       assert ($stable(source_store) && $stable(source_word))
         else $error("replica word changed one cycle ahead of its hand-off");
     end
@@ -362,8 +362,8 @@ module ec_replica_reader
 
   // Every hand-off register changes only at the start of phase 1, so the
   // clk_qtr interpolator sees each value at exactly one edge.
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       played_data  <= '0;
       played_load  <= 1'b0;
       interp_clear <= 1'b0;

@@ -5,7 +5,7 @@
 module ec_tone_intake (
   input  logic        clk,
   input  logic        clk_half,
-  input  logic        dp_core_rst_n,
+  input  logic        dp_core_clear_n,
   input  logic        dp_half_rst_n,
   input  logic        scan_en,
   input  logic [1:0]  phase,
@@ -129,8 +129,9 @@ module ec_tone_intake (
   // Symbol sequence and write stage, gated clock
   // --------------------------------------------------------------------------
 
-  // Open in reset as well, for simulations that start in reset
-  assign write_enable = port_valid_q | w_valid_q | ~dp_core_rst_n;
+  // Open in reset as well, so that the synchronous clear reaches the
+  // registers behind the gate
+  assign write_enable = port_valid_q | w_valid_q | ~dp_core_clear_n;
 
   ec_clock_gate u_write_gate (
     .clk         (clk),
@@ -141,8 +142,8 @@ module ec_tone_intake (
 
   // A tone_sos tone restarts at tone 0 in the same store and tag. A tone
   // without tone_sos outside a symbol is dropped.
-  always_ff @(posedge write_clock or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge write_clock) begin
+    if (!dp_core_clear_n) begin
       in_progress_q <= 1'b0;
       position_q    <= 10'd0;
       next_tag_q    <= 2'd0;
@@ -183,8 +184,8 @@ module ec_tone_intake (
   assign w_count      = {1'b0, w_index_q} + 11'd1;
   assign w_bank_count = bank_count_q[w_bank];
 
-  always_ff @(posedge write_clock or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge write_clock) begin
+    if (!dp_core_clear_n) begin
       sym_valid       <= 2'b00;
       sym_tag_q[0]    <= 2'd0;
       sym_tag_q[1]    <= 2'd0;
@@ -213,8 +214,8 @@ module ec_tone_intake (
   assign pending_set           = (sample & w_valid_q & w_last_q) ? (2'b01 << w_bank) : 2'b00;
   assign pending_after_release = sym_pending & ~hist_release;
 
-  always_ff @(posedge clk or negedge dp_core_rst_n) begin
-    if (!dp_core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!dp_core_clear_n) begin
       sym_pending    <= 2'b00;
       sym_oldest     <= 1'b0;
       pending_seen_q <= 2'b00;

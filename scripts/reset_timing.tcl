@@ -34,28 +34,6 @@ proc corner_spef {corner} {
 }
 
 # ----------------------------------------------------------------------------
-# Open items
-# ----------------------------------------------------------------------------
-
-# Reset domain crossings with no fix in this layout. The counters and the
-# register file keep running through a datapath reset and sample event,
-# tag and status registers of the engine, the reader and the LMS, which
-# that reset clears, so a pass_done or event pulse at the assertion edge
-# may be counted with a wrong figure, and a STATUS read whose sample edge
-# follows the assertion by one clk_core cycle may return LOCKED or
-# ENGINE_BUSY unsettled. A violation of the listed check on a path from a datapath
-# reset register into a matching system endpoint is printed as open and
-# does not fail. An entry that matches no such violation at any corner
-# fails, so that no entry outlives its cause.
-set open_items {
-    replica_latency*  setup  "pass latency maximum, sampled on pass_done and pass_tag"
-    replica_cycles*   setup  "pass interval maximum, sampled on pass_done"
-    late_count*       setup  "late symbol count, sampled on late_event"
-    u_counters.*      setup  "event counts and pass timers, sampled on engine, reader and LMS pulses"
-    s_axi_rdata*      setup  "STATUS read data, sampled on locked and engine_busy"
-}
-
-# ----------------------------------------------------------------------------
 # Reset registers
 # ----------------------------------------------------------------------------
 
@@ -114,9 +92,11 @@ set store_wrappers {
 #
 # Every other endpoint is a datapath endpoint, reported and not judged.
 # Each is held in reset by the datapath or system reset that the
-# assertion starts, or has no reset and is reloaded after the release
-# before it is read, and the testbench's restart, reset and align runs
-# check the outputs bit by bit after each reset.
+# assertion starts, is cleared through its data pin by the clk_core
+# datapath clear from the start of phase 1, or has no reset and is
+# reloaded after the release before it is read, and the testbench's
+# restart, reset and align runs check the outputs bit by bit after each
+# reset.
 set system_units   {u_regs.* u_counters.* u_coef_port.* u_clock_reset.* u_phase_*}
 set system_outputs {host_rdata* host_wdata*}
 
@@ -124,15 +104,18 @@ set system_outputs {host_rdata* host_wdata*}
 # Store multicycle
 # ----------------------------------------------------------------------------
 
-# Paths from the clk_core reset registers through a clear pin into the
-# coefficient stores get two cycles for setup, with hold kept at the
-# launch edge. Those registers assert only at the start of phase 1, and
+# Paths from the clk_core system reset register through a clear pin into
+# the coefficient stores get two cycles for setup, with hold kept at the
+# launch edge. That register asserts only at the start of phase 1, and
 # the first capture edge after it ends the phase 1 slot, the engine's pass
 # read, in which the coefficient port drives the write flag as the
 # constant 0. A late change can therefore reach only a read for a unit
 # that is in reset, and the write requests of the phase 2 and phase 3
-# slots are captured 2 and 3 cycles after the assertion.
-set store_multicycle_from {u_clock_reset.sys_core_held_q* u_clock_reset.dp_core_held_q*}
+# slots are captured 2 and 3 cycles after the assertion. The clk_core
+# datapath registers that feed the coefficient port are cleared through
+# their data pins, so no path from the datapath resets reaches the stores
+# through a clear pin, and any that did would have one cycle.
+set store_multicycle_from {u_clock_reset.sys_core_held_q*}
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -604,9 +587,8 @@ if {[info exists ::env(RESET_TIMING_CORNER)]} {
     # ------------------------------------------------------------------------
 
     set records {}
+    set violations {}
     set reached {}
-    set open {}
-    set open_hits {}
     dict for {key figures} $worst {
         lassign $key endpoint check launcher
         lassign $figures slack start launch_clock capture_clock
@@ -624,15 +606,6 @@ if {[info exists ::env(RESET_TIMING_CORNER)]} {
                 if {[lindex $launch 0] eq "system" && [cleared_by $launcher $instance]} {
                     set verdict exempt
                     set cleared 1
-                } elseif {[lindex $launch 0] eq "datapath" && $slack < 0} {
-                    foreach {pattern open_check reason} $open_items {
-                        if {$open_check eq $check && [string match $pattern $instance]} {
-                            set verdict open
-                            lappend open [list $check $slack $endpoint $start $pattern $reason]
-                            dict incr open_hits $pattern
-                            break
-                        }
-                    }
                 }
             }
             datapath {
@@ -645,6 +618,9 @@ if {[info exists ::env(RESET_TIMING_CORNER)]} {
         }
         lappend records [list $group $check $verdict $endpoint $slack $launcher $cleared \
             $start $launch_clock $capture_clock]
+        if {$verdict eq "judged" && $slack < 0} {
+            lappend violations [list $check $slack $endpoint $start $group]
+        }
         dict set reached $group $check $endpoint 1
         if {[dict exists $endpoint_family $endpoint]} {
             dict set reached family [dict get $endpoint_family $endpoint] $check 1
@@ -675,31 +651,26 @@ if {[info exists ::env(RESET_TIMING_CORNER)]} {
     # datapath group whether every violating path of the endpoint starts
     # at a register that holds it in reset.
     set table_sets {
-        judged   ports    {judged open}
-        judged   stores   {judged open}
-        judged   system   {judged open}
+        judged   ports    {judged}
+        judged   stores   {judged}
+        judged   system   {judged}
         reported datapath {reported}
         reported system   {exempt}
         reported scan     {reported}
     }
     set result [dict create corner $corner parasitics $parasitics_source unannotated $unannotated \
         async_pins [llength $async_pins] without_arcs $ends_without_arcs launchers $launcher_rows \
-        multicycle $multicycle_names expected $expected open $open open_hits $open_hits]
+        multicycle $multicycle_names expected $expected violations $violations]
     set detail_rows {}
     set worst_records {}
     foreach {table group verdicts} $table_sets {
         foreach check {setup hold} {
             set endpoint_worst {}
             set violating {}
-            set open_ends {}
             set uncleared {}
             foreach record $records {
                 lassign $record record_group record_check verdict endpoint slack launcher cleared
                 if {$record_group ne $group || $record_check ne $check || $verdict ni $verdicts} {
-                    continue
-                }
-                if {$verdict eq "open"} {
-                    dict set open_ends $endpoint 1
                     continue
                 }
                 if {$slack < 0} {
@@ -712,23 +683,17 @@ if {[info exists ::env(RESET_TIMING_CORNER)]} {
                     dict set endpoint_worst $endpoint $record
                 }
             }
-            foreach endpoint [dict keys $open_ends] {
-                if {![dict exists $endpoint_worst $endpoint]} {
-                    dict set endpoint_worst $endpoint {}
-                }
-            }
-            set measured [dict filter $endpoint_worst script {endpoint record} {expr {$record ne ""}}]
-            set order [lsort -real -index 4 [dict values $measured]]
+            set order [lsort -real -index 4 [dict values $endpoint_worst]]
             set cleared_count [expr {[dict size $violating] - [dict size $uncleared]}]
             if {[llength $order] == 0} {
                 dict set result rows $table $group $check [list [dict size $endpoint_worst] 0 \
-                    [dict size $open_ends] $cleared_count {} {} {}]
+                    $cleared_count {} {} {}]
                 continue
             }
             set worst_record [lindex $order 0]
             lassign $worst_record - - - worst_endpoint worst_slack worst_launcher - worst_start
             dict set result rows $table $group $check [list [dict size $endpoint_worst] [dict size $violating] \
-                [dict size $open_ends] $cleared_count $worst_slack $worst_endpoint $worst_start]
+                $cleared_count $worst_slack $worst_endpoint $worst_start]
             lappend worst_records "[dict get $group_titles $group], $check, $table" $worst_record
             if {$table eq "judged" && $worst_slack < 0} {
                 lappend failures [format "%s: %s %s slack %.3f ns at %s from %s, %d endpoints violate" \
@@ -926,13 +891,15 @@ foreach corner $corners {
 # Report
 # ----------------------------------------------------------------------------
 
+# A row: endpoints, violating, an optional column, worst slack, endpoint
+# and start point
 proc row_line {corner group check row} {
-    lassign $row count violating open cleared worst endpoint start
+    lassign $row count violating column worst endpoint start
     if {$worst eq ""} {
-        return [format "  %-6s %-8s %-5s %9d %9s %7s %9s" $corner $group $check $count - $open -]
+        return [format "  %-6s %-8s %-5s %9d %9s %7s %9s" $corner $group $check $count - $column -]
     }
     return [format "  %-6s %-8s %-5s %9d %9d %7s %9.3f  %s <- %s" \
-        $corner $group $check $count $violating $open $worst $endpoint $start]
+        $corner $group $check $count $violating $column $worst $endpoint $start]
 }
 
 set lines {}
@@ -943,25 +910,27 @@ lappend lines ""
 lappend lines "Judged: every path from a register through a clear or set pin into these"
 lappend lines "groups must meet setup and hold. System endpoints are exempt on paths"
 lappend lines "from a system reset register that holds them in reset from the same or"
-lappend lines "an earlier edge (reported below). Paths from the clk_core reset registers"
-lappend lines "into the stores have two cycles for setup, because the slot that those"
-lappend lines "registers cut short never writes. Open counts the endpoints listed as"
-lappend lines "OPEN. Slack in ns, worst endpoint of each row."
+lappend lines "an earlier edge (reported below). Paths from the clk_core system reset"
+lappend lines "register into the stores have two cycles for setup, because the slot that"
+lappend lines "it cuts short never writes. A violation fails the check, and each"
+lappend lines "violating endpoint is listed below. Slack in ns, worst endpoint of each row."
 lappend lines ""
-lappend lines [format "  %-6s %-8s %-5s %9s %9s %7s %9s  %s" corner group check endpoints violating open \
+lappend lines [format "  %-6s %-8s %-5s %9s %9s %7s %9s  %s" corner group check endpoints violating "" \
     worst "endpoint <- startpoint"]
 dict for {corner result} $results {
     foreach group {ports stores system} {
         foreach check {setup hold} {
-            lappend lines [row_line $corner $group $check [dict get $result rows judged $group $check]]
+            lassign [dict get $result rows judged $group $check] count violating - worst endpoint start
+            lappend lines [row_line $corner $group $check [list $count $violating "" $worst $endpoint $start]]
         }
     }
 }
 
 lappend lines ""
 lappend lines "Reported, not judged. Each datapath endpoint is held in reset by the"
-lappend lines "datapath or system reset that the assertion starts, or has no reset and"
-lappend lines "is reloaded after the release before it is read, and the testbench's"
+lappend lines "datapath or system reset that the assertion starts, is cleared through its"
+lappend lines "data pin by the clk_core datapath clear, or has no reset and is reloaded"
+lappend lines "after the release before it is read, and the testbench's"
 lappend lines "restart, reset and align runs check the outputs bit by bit after each"
 lappend lines "reset. Cleared counts the violating endpoints that the same or an earlier"
 lappend lines "assertion holds in reset. System rows are the exempt paths. scan_out is"
@@ -972,8 +941,8 @@ lappend lines [format "  %-6s %-8s %-5s %9s %9s %7s %9s  %s" corner group check 
 dict for {corner result} $results {
     foreach group {datapath system scan} {
         foreach check {setup hold} {
-            lassign [dict get $result rows reported $group $check] count violating - cleared worst endpoint start
-            lappend lines [row_line $corner $group $check [list $count $violating $cleared $cleared $worst $endpoint $start]]
+            lassign [dict get $result rows reported $group $check] count violating cleared worst endpoint start
+            lappend lines [row_line $corner $group $check [list $count $violating $cleared $worst $endpoint $start]]
         }
     }
 }
@@ -1013,33 +982,23 @@ dict for {corner result} $results {
     }
 }
 
-# Open items, and entries that match nothing at any corner
-set open_lines {}
-set open_endpoints {}
-set open_hits {}
+# Every judged endpoint that violates, worst path of each launching register
+set violation_lines {}
+set violating_endpoints {}
 dict for {corner result} $results {
-    foreach item [lsort -real -index 1 [dict get $result open]] {
-        lassign $item check slack endpoint start pattern reason
-        lappend open_lines [format "OPEN: %-6s %-5s %9.3f  %s <- %s: %s" $corner $check $slack $endpoint $start $reason]
-        dict set open_endpoints $endpoint 1
-    }
-    dict for {pattern count} [dict get $result open_hits] {
-        dict incr open_hits $pattern $count
-    }
-}
-foreach {pattern check reason} $open_items {
-    if {![dict exists $open_hits $pattern]} {
-        lappend failures "open item $pattern ($check) matches no violation at any corner"
+    foreach item [lsort -real -index 1 [dict get $result violations]] {
+        lassign $item check slack endpoint start group
+        lappend violation_lines [format "VIOLATION: %-6s %-8s %-5s %9.3f  %s <- %s" $corner $group $check $slack $endpoint $start]
+        dict set violating_endpoints $endpoint 1
     }
 }
 lappend lines ""
-lappend lines "Open items: violations from datapath reset registers into system"
-lappend lines "endpoints that are known reset domain crossings of this layout"
+lappend lines "Violations: every judged endpoint with negative slack, at each corner"
 lappend lines ""
-if {[llength $open_lines] == 0} {
+if {[llength $violation_lines] == 0} {
     lappend lines "  none"
 }
-lappend lines {*}$open_lines
+lappend lines {*}$violation_lines
 
 dict for {corner result} $results {
     lappend lines ""
@@ -1057,7 +1016,7 @@ dict for {corner result} $results {
 }
 
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-set summary "reset_timing: $verdict, [dict size $open_endpoints] endpoints open, listed"
+set summary "reset_timing: $verdict, [dict size $violating_endpoints] judged endpoints violate"
 lappend lines ""
 foreach failure $failures {
     lappend lines "reset_timing: FAIL: $failure"
