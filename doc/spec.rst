@@ -162,8 +162,8 @@ rst_n is the only reset port. It is asynchronous, and ``ec_sync``
 synchronizes it on the clk_core tree for assertion as well as release, so
 that every reset asserts and releases at an edge of its own domain's
 clock. clk_core must run while rst_n is asserted, and rst_n must stay
-asserted for at least 2 clk_core cycles. The block has two reset levels in
-each domain.
+asserted for at least 8 clk_core cycles, so that every domain is in reset
+before it rises. The block has two reset levels in each domain.
 
 * System reset (rst_n only) clears the register file, the coefficient
   window and the counters.
@@ -175,7 +175,10 @@ While the datapath is in reset, tone_ready is 0, error tones are discarded
 and not counted, rx_data and tap_data are ignored, and cln_data and cln_sym
 are 0. An error tone taken less than 14 clk_core cycles before the aligned
 edge at which the clk_half and clk_qtr datapath resets assert is still
-counted, but its coefficient update is not made. The SRAM contents are
+counted, but its coefficient update is not made. After an out-of-phase
+div_align, an error tone taken in the 3 clk_core cycles before it may be
+lost without a count, and one taken less than 16 cycles before the aligned
+edge at which the resets assert may lose its update. The SRAM contents are
 kept, but both replica complete flags and both history symbol tags are
 cleared. The coefficients are kept. The FIR coefficients are registers of
 the register file and are kept.
@@ -186,8 +189,17 @@ domain reset register takes a change first at an aligned edge. The clk_half
 and clk_qtr reset registers assert and release at that aligned edge. The
 clk_core reset registers release at the same edge and assert one clk_core
 cycle later, at the start of phase 1, so that the clk_core registers read by
-clk_half and clk_qtr registers change only at the phases of section 2.2. No
-reset path changes a register between its clock edges. The store wrappers
+clk_half and clk_qtr registers change only at the phases of section 2.2.
+The clk_core registers of the tone intake, the LMS, the replica engine and
+the replica reader, which the counters, the register file and the
+coefficient window read while they run through a datapath reset, are
+cleared through their data inputs by a clk_core clear register that asserts
+and releases at the aligned edge. They take their reset values at the
+start of phase 1 and leave them after the release edge, like the registers
+that a clk_core reset register clears, and every path from them is an
+ordinary one-cycle path. The other clk_core datapath registers (the FIR's)
+are read only by datapath registers held by the same reset. No reset path
+changes a register between its clock edges. The store wrappers
 clear their request flags synchronously, so that an SRAM access that has
 started when a reset asserts is completed, and a coefficient write is made
 whole or not at all.
@@ -239,7 +251,8 @@ The two modes are func and shift.
 * func: scan_mode and scan_en are 0 by case analysis.
 * shift: scan_mode is 1. All three domains are clocked by clk_test through
   the clock muxes, every clock gate is open through its test enable, and
-  the domain resets follow rst_n directly. scan_en is left free in the
+  the domain reset registers are bypassed by rst_n. The clk_core
+  datapath clear register is not, since it clears through data inputs. scan_en is left free in the
   shift constraints, so that both shift and capture paths are timed.
 
 The skew limit of 0.6 ns applies to each functional tree, clk_core,

@@ -234,6 +234,68 @@ foreach name $domains {
 # is known after reset in a four-state simulation. The last unit whose own
 # last flop has one moves to the end. The last flop of a unit has no
 # successor, so it is never a synchronizer's first stage.
+
+# Indexes of the flops that end a unit and have a reset
+proc reset_ends {members} {
+    set ends {}
+    for {set i 0} {$i < [llength $members]} {incr i} {
+        set member [lindex $members $i]
+        if {[has_reset $member] && ![info exists ::successor($member)]} {
+            lappend ends $i
+        }
+    }
+    return $ends
+}
+
+# First index of the unit that ends at index last
+proc unit_first {members last} {
+    set first $last
+    while {$first > 0 && [info exists ::successor([lindex $members [expr {$first - 1}]])] \
+            && $::successor([lindex $members [expr {$first - 1}]]) eq [lindex $members $first]} {
+        incr first -1
+    }
+    return $first
+}
+
+# A chain over a region with no such flop (the clk_core registers of the
+# engine, the reader, the LMS and the tone intake are cleared through their
+# data pins) takes one unit from the chain of its domain that holds the
+# most, the unit whose last flop lies nearest to its own last flop.
+for {set index 0} {$index < $chain_count} {incr index} {
+    if {[llength [reset_ends $chain_members($index)]]} {
+        continue
+    }
+    set donor -1
+    set most 1
+    for {set other 0} {$other < $chain_count} {incr other} {
+        set count [llength [reset_ends $chain_members($other)]]
+        if {$other != $index && $chain_domain($other) eq $chain_domain($index) && $count > $most} {
+            set donor $other
+            set most $count
+        }
+    }
+    if {$donor < 0} {
+        error "scan chain $index holds no flop with a reset, and no chain of $chain_domain($index) has one to spare"
+    }
+    set anchor [[lindex $chain_members($index) end] getBBox]
+    set best -1
+    set best_distance 0
+    foreach end [reset_ends $chain_members($donor)] {
+        set box [[lindex $chain_members($donor) $end] getBBox]
+        set distance [expr {abs([$box xMin] - [$anchor xMin]) + abs([$box yMin] - [$anchor yMin])}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $end
+            set best_distance $distance
+        }
+    }
+    set first [unit_first $chain_members($donor) $best]
+    set unit [lrange $chain_members($donor) $first $best]
+    set chain_members($donor) [lreplace $chain_members($donor) $first $best]
+    set chain_members($index) [concat $chain_members($index) $unit]
+    puts [format "scan: chain %d takes %s (%d flops) from chain %d, %.1f um from its last flop" \
+        $index [[lindex $unit end] getName] [llength $unit] $donor [expr {double($best_distance) / $dbu}]]
+}
+
 for {set index 0} {$index < $chain_count} {incr index} {
     set members $chain_members($index)
     if {[has_reset [lindex $members end]]} {
@@ -247,11 +309,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {$last < 0} {
         error "scan chain $index holds no flop with a reset"
     }
-    set first $last
-    while {$first > 0 && [info exists successor([lindex $members [expr {$first - 1}]])] \
-            && $successor([lindex $members [expr {$first - 1}]]) eq [lindex $members $first]} {
-        incr first -1
-    }
+    set first [unit_first $members $last]
     set unit [lrange $members $first $last]
     set chain_members($index) [concat [lreplace $members $first $last] $unit]
 }
