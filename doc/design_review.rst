@@ -316,6 +316,29 @@ R58   Spec 5.2 had the reader start playing 400    minor     Spec 5.2 and 8 say 
       handed over 288 cycles ahead, so the                   ahead and p[i] handed over 288
       samples kept at a missing rx_sym were not              cycles ahead.
       defined.
+R59   The clk_core datapath reset cleared the      serious   Those registers are cleared       ``scripts/reset_timing.tcl``
+      event, tag and status registers of the                 through their data inputs by a    (system group), in ``make
+      engine, the reader, the LMS and the tone               clk_core clear register that      signoff``
+      intake through their clear pins while the              asserts and releases at the
+      counters, the register file and the                    aligned edge, on the same edges
+      coefficient port ran on, and 75 such paths             as before (spec 2.4). The check
+      missed one clk_core cycle by up to 2.78 ns             fails on every judged violation.
+      at slow. The reset timing check listed them
+      as open and passed.
+R60   Spec 2.4 and the integration notes allowed   minor     rst_n must stay asserted for at   this review
+      a 2-cycle rst_n pulse, which ends before               least 8 clk_core cycles (spec
+      the resets assert, so an AXI request                   2.4, integration notes 4 and 9).
+      handshaken at the assertion was lost.
+R61   The integration notes said that the ports    minor     Integration notes 4 say so.       this review
+      hold their values between rst_n falling and
+      the reset; the block works normally until
+      then.
+R62   Spec 2.4 gave the error tone rule before a   minor     Spec 2.4 states the rule for      this review
+      datapath reset for every source, but after             div_align.
+      an out-of-phase div_align a tone in the 3
+      cycles before it may be lost without a
+      count, and one up to 16 cycles before the
+      reset may lose its update.
 ====  ===========================================  ========  ================================  ==============================
 
 2. Open Items
@@ -326,11 +349,3 @@ R15 leaves the images of tones 897 to 1,023 on receive tones 1,025 to
 image are symmetric about 4.416 MHz. It is open with the owner of the
 requirements.
 
-R51's fix leaves reset-domain crossings from the clk_core datapath reset
-into the system level. The counters and the register file keep running
-through a datapath reset and sample event, tag and status registers that
-it clears, and 75 such endpoints (REPLICA_LATENCY, REPLICA_CYCLES,
-LATE_COUNT, counter interval and gate registers, STATUS bits 8 and 9)
-miss one clk_core cycle by up to 2.78 ns at the slow corner through the
-clear tree. ``scripts/reset_timing.tcl`` lists them as open. Clearing the
-source registers synchronously would remove them, in a later layout.

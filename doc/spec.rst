@@ -761,11 +761,18 @@ to clk_half, where they follow the rules of section 2.2.
 ``ec_clock_reset`` produces ``core_clock`` (the clk_core tree root),
 ``half_clock``, ``qtr_clock``, ``phase[1:0]``, the system resets
 ``sys_core_rst_n`` and ``sys_half_rst_n``, the datapath resets
-``dp_core_rst_n``, ``dp_half_rst_n`` and ``dp_qtr_rst_n``, and
-``align_error``. Its inputs are clk_core, rst_n, div_align, scan_mode and
-``restart`` (CTRL.RESTART from the register file). Every reset output is
-driven by a reset register of its own domain, asserts and releases at the
-edges of section 2.4, and follows rst_n directly when scan_mode is 1.
+``dp_core_rst_n``, ``dp_half_rst_n`` and ``dp_qtr_rst_n``, the clk_core
+datapath clear ``dp_core_clear_n``, and ``align_error``. Its inputs are
+clk_core, rst_n, div_align, scan_mode and ``restart`` (CTRL.RESTART from
+the register file). Every reset output is driven by a reset register of
+its own domain, asserts and releases at the edges of section 2.4, and
+follows rst_n directly when scan_mode is 1. ``dp_core_clear_n`` is driven
+by a clk_core register that asserts and releases at the aligned edge; it
+is a data input of the tone intake, the LMS, the replica engine and the
+replica reader, which clear their clk_core registers with it at the clock
+edge, and it does not follow rst_n in shift mode. ``dp_core_rst_n`` clears
+the FIR's clk_core registers and the request flags of the history, IFFT
+and replica store wrappers.
 
 ``phase_load[1:0]`` is the phase counter's next value, left unregistered
 on purpose. Each ``ec_phase_copy`` instance registers it on

@@ -297,6 +297,39 @@ foreach cell $root_cells {
     $cell setPlacementStatus PLACED
 }
 
+# The tree builder puts a gated subtree's root buffer at the centre of its
+# registers, and the gate, sg13g2_slgcp_1, the kit's only gate cell,
+# drives that buffer alone. In the first build of r20 the tone intake's
+# registers lay in two bands on either side of a history store, its root
+# buffer went 314 um from the gate, past the store, and once routed the
+# gate's output net took 1.2 ns with 1.5 ns of slew, so that subtree came
+# 1.3 ns after the rest of clk_core. A root buffer further than gate_reach
+# from its gate moves beside the gate, and the strong buffer drives the
+# long nets to its subtree, as the tree builder happened to place it in
+# r19.
+set gate_reach 50.0
+foreach gate $gates {
+    set gate_output [$gate findITerm GCLK]
+    set loads {}
+    foreach iterm [[$gate_output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![is_tree_buffer [[lindex $loads 0] getInst]]} {
+        continue
+    }
+    set root [[lindex $loads 0] getInst]
+    lassign [location_of $gate_output] gate_x gate_y
+    lassign [location_of [lindex $loads 0]] root_x root_y
+    set distance [expr {abs($gate_x - $root_x) + abs($gate_y - $root_y)}]
+    if {$distance > $gate_reach} {
+        $root setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+        $root setPlacementStatus PLACED
+        puts [format "gated root %s moved beside %s, %.1f um" [$root getName] [$gate getName] $distance]
+    }
+}
+
 # The tree builder gave each store's small gated tree a single root buffer
 # for all its leaves, 17 to 33 of them, over the Liberty fanout of 8 that
 # sign-off also holds clock nets to (r14). A tree net with more than 8

@@ -192,6 +192,19 @@ phase 1 assertion of the system reset, the synchronous clear of the
 release flags and a div_align rule in the integration notes. The bench
 gives the same throughput and latency figures.
 
+Release 1.5 changes the RTL in one place (design review R59). The
+clk_core registers of the tone intake, the LMS, the replica engine and
+the replica reader are cleared through their data inputs by a clk_core
+clear register in `ec_clock_reset`, which asserts and releases at the
+aligned edge, because the counters, the register file and the
+coefficient port keep running through a datapath reset and read those
+registers, and through the clear tree 75 of those paths missed one
+clk_core cycle. The registers take their reset values at the same edges
+as before (the start of phase 1, and the aligned edge of the release), the
+engine's clock gate is open in reset so that the clear reaches its
+registers, and the FIR's clk_core registers, which only the datapath
+reads, keep the clear pin. The bench passes every run unchanged.
+
 ## Verification
 
 The testbench `tb/tb_dmt_ec.sv` was written from the specification and the
