@@ -2867,10 +2867,12 @@ module tb_dmt_ec;
     capture_change_parity();
   endtask
 
-  // With scan_mode at 1 every domain runs on the clk_core pin and the domain
-  // resets follow rst_n directly, so the register file answers at the full
-  // clock rate and the datapath is out of reset as soon as rst_n is. Inputs
-  // change 1 ps after a rising edge here, because every edge is a transfer.
+  // With scan_mode at 1 every domain runs on the clk_core pin and the
+  // domain reset registers are bypassed by rst_n, so the register file
+  // answers at the full clock rate. The clk_core datapath clear still
+  // releases at an aligned edge, a few cycles after rst_n (specification,
+  // section 2.5). Inputs change 1 ps after a rising edge here, because
+  // every edge is a transfer.
   task automatic scan_read(input logic [11:0] address, output logic [31:0] value, output bit data_done);
     bit address_done;
     bit address_now;
@@ -2900,9 +2902,48 @@ module tb_dmt_ec;
     s_axi_rready  = 1'b0;
   endtask
 
+  task automatic scan_write(input logic [11:0] address, input logic [31:0] data, output bit done);
+    bit address_done;
+    bit data_done;
+    bit address_now;
+    bit data_now;
+    @(posedge clk_core);
+    #0.001;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = address;
+    s_axi_wvalid  = 1'b1;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = 4'hF;
+    s_axi_bready  = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    done = 1'b0;
+    for (int waited = 0; waited < 64 && !done; waited++) begin
+      @(negedge clk_core);
+      address_now = !address_done && s_axi_awready;
+      data_now = !data_done && s_axi_wready;
+      if (address_done && data_done && s_axi_bvalid)
+        done = 1'b1;
+      @(posedge clk_core);
+      #0.001;
+      if (address_now) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_now) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+  endtask
+
   task automatic shift_mode_reset();
     logic [31:0] value;
     bit          data_done;
+    bit          fir_seen;
     @(negedge clk_core);
     rst_n = 1'b0;
     scan_mode = 1'b1;
@@ -2936,6 +2977,29 @@ module tb_dmt_ec;
       fail("STATUS read in capture not completed");
     else if (value[STATUS_LOCKED] !== 1'b1 || value[STATUS_DATAPATH_RST] !== 1'b0)
       fail($sformatf("STATUS in capture after an rx_sym: 0x%08h", value));
+
+    // The FIR's clk_core registers take the clk_core datapath reset, which
+    // rst_n bypasses in this mode too, so with a coefficient and a tap
+    // sample the correction reaches cln_data in capture.
+    scan_write(REG_FIR_COEF, 32'h0000_4000, data_done);
+    if (!data_done)
+      fail("FIR_COEF write in capture not completed");
+    rx_held  = 1'b1;
+    rx_data  = '0;
+    rx_sym   = 1'b0;
+    tap_data = 16'h2000;
+    fir_seen = 1'b0;
+    repeat (64) begin
+      @(negedge clk_core);
+      if (!$isunknown(cln_data) && cln_data !== 16'h0000)
+        fir_seen = 1'b1;
+    end
+    tap_data = '0;
+    rx_held  = 1'b0;
+    if (!fir_seen)
+      fail("cln_data stayed 0 in capture with a FIR coefficient and a tap sample");
+    else
+      note("the FIR reaches cln_data in capture");
 
     @(negedge clk_core);
     rst_n = 1'b0;
