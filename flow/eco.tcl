@@ -41,7 +41,8 @@ if {$round eq "check"} {
 # touches the most nets, and the second after the hold rounds.
 set hold_rounds {hold hold_shift}
 set mend_rounds {mend mend_final}
-set later_rounds [concat $hold_rounds $mend_rounds]
+set final_rounds {setup_final}
+set later_rounds [concat $hold_rounds $mend_rounds $final_rounds]
 set source [expr {$round in $later_rounds ? "eco" : "route"}]
 load_database $flow_dir/$source.odb
 
@@ -89,6 +90,8 @@ set block [ord::get_db_block]
 set clock_window 0.45
 set clock_aim    0.05
 set clock_window_end 1e30
+set pad_launch_margin 0.5
+set pad_spread        0.5
 
 # Register and SRAM clock pins with their arrival at the slow corner. The
 # dividers hang on the clock port's buffer, ahead of every tree, and are
@@ -230,12 +233,31 @@ proc balance_clock_sinks {} {
     set arrivals [clock_sink_arrivals]
 
     # Early sinks: a small buffer ahead of each leaf net's early sinks, and
-    # another ahead of those still early, up to three deep
+    # another ahead of those still early, up to three deep. A register
+    # whose launched paths hold less than pad_launch_margin of setup slack
+    # is left unpadded while it lies within pad_spread of the latest sink,
+    # which keeps it under the skew limit: in r20 a pad of 0.38 ns on the
+    # engine's phase copy took 0.18 ns from the IFFT write data paths that
+    # it launches, and the round was undone.
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set kept_early [dict create]
+    dict for {pin arrival} $arrivals {
+        if {$arrival >= $latest - $::pad_spread && [regsub {/CLK$} $pin /Q launch_pin]} {
+            set launch_slack [get_property [get_pins $launch_pin] slack_max]
+            if {$launch_slack ne "" && $launch_slack < $::pad_launch_margin} {
+                dict set kept_early $pin $launch_slack
+            }
+        }
+    }
+    dict for {pin launch_slack} $kept_early {
+        puts [format "ECO: clock sink %s left unpadded at %.3f ns, launch slack %.3f ns" \
+            $pin [dict get $arrivals $pin] $launch_slack]
+    }
     set padded 0
     for {set pass 0} {$pass < 3} {incr pass} {
         set groups [dict create]
         dict for {pin arrival} $arrivals {
-            if {$arrival < $start + $::clock_aim} {
+            if {$arrival < $start + $::clock_aim && ![dict exists $kept_early $pin]} {
                 dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
             }
         }
@@ -300,7 +322,7 @@ proc round_figures {log} {
 }
 
 proc run_later_rounds {} {
-    foreach {round corner} {mend slow hold fast hold_shift fast mend_final slow} {
+    foreach {round corner} {mend slow hold fast hold_shift fast mend_final slow setup_final slow} {
         if {[catch {exec env ECO_ROUND=$round FLOW_CORNER=$corner openroad -no_init -exit [info script] \
                 > $::flow_dir/logs/eco_$round.log 2>@1}]} {
             error "ECO $round round stopped, see $::flow_dir/logs/eco_$round.log"
@@ -409,6 +431,12 @@ if {$round in $hold_rounds && $hold_worst >= 0.0} {
     close $handle
     exit 0
 }
+if {$round in $final_rounds && $setup_worst >= 0.0} {
+    set handle [open $figures a]
+    puts $handle [format "%s round passed on: slow setup %.3f ns" $round $setup_worst]
+    close $handle
+    exit 0
+}
 
 # A later round can be undone back to the database that it started from
 if {$round in $later_rounds} {
@@ -421,7 +449,7 @@ if {$round in $later_rounds} {
 if {$round in $hold_rounds} {
     set setup_before [slow_setup eco_${round}_check_before]
 }
-if {$round in $mend_rounds} {
+if {$round in [concat $mend_rounds $final_rounds]} {
     set figures_before [round_figures eco_${round}_check_before]
 }
 
@@ -706,6 +734,17 @@ if {$round eq "setup"} {
     # after the pads in every case.
     repair_timing -setup -repair_tns 100 {*}$repair_options
     delay_late_captures
+} elseif {$round in $final_rounds} {
+    # A setup miss that the rounds before left, repaired without clock
+    # pads: in r20 the setup round's pads cost 0.17 ns and the round was
+    # undone, which left one endpoint of the engine's complex multiplier
+    # at -0.006 ns. Capture delays may reach the latest clock sink, which
+    # widens no spread.
+    set_case_analysis 0 [get_ports scan_mode]
+    set ::clock_window_end [tcl::mathfunc::max {*}[dict values [clock_sink_arrivals]]]
+    unset_case_analysis [get_ports scan_mode]
+    repair_timing -setup -repair_tns 100 {*}$repair_options
+    delay_late_captures
 } elseif {$round in $mend_rounds} {
     # The SRAM inputs get their buffers here too, since the setup round
     # that also places them may be undone
@@ -827,6 +866,9 @@ if {$round eq "setup"} {
         [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
         [dict size $clock_pins_after] $antenna_nets]
     puts $handle [format "%-24s %s" mend_misses_$round [join $mend_after /]]
+} elseif {$round in $final_rounds} {
+    puts $handle [format "%-14s %-6s %-6s wns %8.3f  tns %10.3f" after_$round slow setup \
+        $setup_after [sta::total_negative_slack -max]]
 } else {
     puts $handle [format "%-14s %-6s %-6s wns %8.3f  tns %10.3f" after_$round fast hold \
         $hold_after [sta::total_negative_slack -min]]
@@ -867,6 +909,18 @@ if {$round eq "setup"} {
     }
     set summary [format "misses (slew and load, clock pins, antenna nets) %s to %s; slow setup, fast hold func and shift %s to %s ns" \
         [join $mend_before /] [join $mend_after /] [join $figures_before /] [join $figures_after /]]
+} elseif {$round in $final_rounds} {
+    # Undone unless slow setup improves, or if it costs hold at fast in
+    # either mode, each read in a session of its own
+    set figures_after [round_figures eco_${round}_check_after]
+    set undo [expr {[lindex $figures_after 0] <= [lindex $figures_before 0]}]
+    foreach before_figure [lrange $figures_before 1 2] after_figure [lrange $figures_after 1 2] {
+        if {$after_figure < min($before_figure, 0.0)} {
+            set undo 1
+        }
+    }
+    set summary [format "slow setup, fast hold func and shift %s to %s ns" \
+        [join $figures_before /] [join $figures_after /]]
 } else {
     set setup_after [slow_setup eco_setup_check_after]
     set undo [expr {$hold_after < $hold_worst || $setup_after < min($setup_before, 0.0)}]
