@@ -87,3 +87,9 @@ r19-release,global_route,,,,-0.615,-46.471,0.034,,,3.777
 r19-release,route,64731,9014,52.0,-0.038,-0.038,-0.179,,0,3.777
 r19-release,final,64789,9065,52.0,0.030,0.000,-0.179,,0,3.777
 r19-release,signoff,,,52.0,0.030,,0.003,,0,3.777
+r20-release,place,61156,6835,49.8,-0.517,-2.260,-0.707,,,3.777
+r20-release,clock_tree,64451,8655,51.7,-0.164,-0.458,0.182,,,3.777
+r20-release,global_route,,,,-0.757,-37.681,-0.104,,,3.777
+r20-release,route,65227,9221,52.1,-0.006,-0.006,-0.361,,0,3.777
+r20-release,final,65567,9467,52.2,0.046,0.000,-0.357,,0,3.777
+r20-release,signoff,,,52.2,0.046,,0.039,,0,3.777

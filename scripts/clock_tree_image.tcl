@@ -15,6 +15,9 @@ if {![file exists $::env(CLOCK_IMAGE_ODB)]} {
 
 read_db $::env(CLOCK_IMAGE_ODB)
 
+# An old picture must not pass for a new one
+file delete -force $::env(CLOCK_IMAGE_PNG)
+
 set ::env(QT_QPA_PLATFORM) offscreen
 set hidden {Nets/Signal Nets/Power Nets/Ground Rows/*}
 set options {}

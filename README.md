@@ -10,38 +10,36 @@ together with a 16-tap correction FIR on the transmit tap, from the receive
 samples. It runs at 141.312 MHz (clk_core) with the on-block clocks clk_half
 and clk_qtr, holds ten 256x64 single-port SRAMs and has AXI4-Lite registers.
 
-**Release 1.4 is a complete layout of the current RTL.** It keeps the
-function of release 1.3, including STATUS.CLIPPED and ID 0x0EC1_7A02, and
-mends three faults of releases 1.2 and 1.3 (design review R51 to R58).
-Every reset asserts at an edge of its own domain's clock: rst_n is
-synchronized on clk_core for assertion as well as release, the clk_half
-and clk_qtr reset registers assert at the aligned edge and the clk_core
-ones at the start of phase 1, and the coefficient stores clear their
-request flags at a clock edge, so that cln_data, cln_sym, tone_ready and
-the AXI outputs change only at their own clock edges and every coefficient
-survives rst_n. A missing rx_sym no longer clears the interpolator
-(specification, sections 2.4 and 8). Its build commit is `ddb6a39`, and
-run r19 built it: the flow on a clean clone of `118517a`, whose flow
-inputs are the same, and `make signoff SIGNOFF_FLAGS=--record` at
-`ddb6a39`, which printed
+**Release 1.5 is a complete layout of the current RTL.** It keeps the
+function of release 1.4 at the ports, with ID 0x0EC1_7A02, and mends one
+fault of it (design review R59): the clk_core registers of the tone
+intake, the LMS, the replica engine and the replica reader, which the
+counters, the register file and the coefficient port read while they run
+through a datapath reset, are cleared through their data inputs at the
+edges of the specification, section 2.4, so every path from a reset
+assertion into those readers meets the clock period. Its build commit is
+`59e9296`, and run r20 built it in a clean clone, each flow stage at the
+commit whose inputs it hashes (`runs/r20-release.rst`), and
+`make signoff SIGNOFF_FLAGS=--record` at `59e9296` printed
 `SIGNOFF OPEN dmt_ec (not signed off): 28 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults, record`.
-A clean build of `7e5d677`, with the same flow inputs, gave the same
-`final.def` and `final.v` byte for byte. **Release 1.4 is not signed
-off.** Every check passes but the random runs of the sign-off RTL
-comparison, which print 188 differences at the mask pins of one
-coefficient store, in cycle 0 of 3 of 64 runs that start from random
-register states, while every formal item of that check passes. That item
+**Release 1.5 is not signed off.** Every check passes but the random
+runs of the sign-off RTL comparison, which print 224 differences at the
+mask pins of one history store in cycle 0. Those runs start from random
+register states, and the netlist holds one register where the RTL holds
+sixteen mask registers that synthesis merged because their inputs are
+equal by construction; every formal item of that check passes. That item
 stands in `signoff/pending` as a tool limit, and the project's own
 comparison of RTL and netlist from reset (`scripts/store_inputs.sh`)
 stands in for it and passes. The project's own scripts passed in the same
-make call. The commits after `ddb6a39` change the placement check of CI,
-documents and records only.
+make call. The commits after `59e9296` change documents, records, the
+text of the pending row and the clock picture script only.
 
 The releases are listed below.
 
 | Release | Build commit | Run | Layout | Status |
 |---|---|---|---|---|
-| 1.4 | `ddb6a39` | r19 (`runs/r19-release.rst`) | complete layout of the mended RTL | not signed off: SIGNOFF OPEN on one tool row (rtl random runs) |
+| 1.5 | `59e9296` | r20 (`runs/r20-release.rst`) | complete layout; clk_core datapath registers read across the reset cleared through their data inputs | not signed off: SIGNOFF OPEN on one tool row (rtl random runs) |
+| 1.4 | `ddb6a39` | r19 (`runs/r19-release.rst`) | complete layout of the mended RTL | not signed off: SIGNOFF OPEN on one tool row (rtl random runs); 75 reset assertion paths miss setup (R59) |
 | 1.3 | `1197673` | r18 (`runs/r18-release.rst`) | functional ECO on 1.2 (layout revision 2) | signed off; holds the faults R51 to R53 |
 | 1.2 | `d660671`, rebuilt unchanged at `1197673` | r16, r18 | complete layout | signed off; holds the faults R51 to R53 and no CLIPPED |
 | 1.1 | `4c98834` | r13 | complete layout | signed off |
@@ -55,75 +53,79 @@ an empty build folder and run `make signoff SIGNOFF_FLAGS=--record`, then
 The ECO of release 1.3 is kept in `eco/` (RTL and bench patches, cone
 extraction, the stage script, its picture script and its sign-off
 configuration). It runs only at `1197673`, where `make rev2` drives it;
-the current build and CI do not use it, because release 1.4 lays out RTL
-that already holds its change. `signoff` is the tool that signs the block
+the current build and CI do not use it, because releases 1.4 and 1.5 lay
+out RTL that already holds its change. Release 1.5 needs no ECO or metal
+change of release 1.4. `signoff` is the tool that signs the block
 off, and only SIGNOFF PASS counts as signed off.
 
-![Layout of run r19](runs/layout.png)
+![Layout of run r20](runs/layout.png)
 
-![Clock nets of run r19](runs/clock_tree.png)
+![Clock nets of run r20](runs/clock_tree.png)
 
 ## Targets and measured results
 
 Times are at the slow corner (1.08 V, 125 C) with 5% OCV unless marked.
 The targets of the specification are compared below with the measured
-results of release 1.4 (run r19, sign-off at `ddb6a39`) and release 1.3
-(run r18 at `1197673`).
+results of release 1.5 (run r20, sign-off at `59e9296`) and release 1.4
+(run r19 at `ddb6a39`).
 
-| Target | Limit | Release 1.4, r19 | Release 1.3, r18 | Status |
+| Target | Limit | Release 1.5, r20 | Release 1.4, r19 | Status |
 |---|---|---|---|---|
-| Power on the workload, typical corner | 48.7 mW | 38.11 mW (sign-off power check) | 38.60 mW | met |
-| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | +0.030 ns | +0.079 ns | met |
-| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | +0.003 ns (func and shift, fast) | +0.011 ns (shift, fast) | met |
-| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | at most 2.85 ns at slow (2.94 in shift) and 1.25 ns at fast | at most 2.89 ns at slow and 1.27 ns at fast | met |
-| Skew within each domain and per crossing, slow and fast | 0.6 ns | slow: clk_core 0.467, clk_half 0.327, clk_qtr 0.220 ns; crossings 0.122 to 0.338 ns, clk_qtr to clk_half 0.137 ns; fast: 0.043 to 0.244 ns | slow: 0.426, 0.240, 0.091 ns; crossings 0.078 to 0.353 ns; fast: 0.039 to 0.233 ns | met |
-| Clock pin slew at the typical corner | 150 ps | 109.2 ps | 146.5 ps | met |
-| Port registers near the mean clock arrival, func and shift | sign-off clocks rule, 0.5 ns | worst 0.318 ns; the two divider registers are listed as clocked apart | worst 0.294 ns | met |
-| Static IR drop per rail | 2.5% | 0.12% on the worst rail | 0.12% | met |
+| Power on the workload, typical corner | 48.7 mW | 39.23 mW (sign-off power check) | 38.11 mW | met |
+| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | +0.046 ns | +0.030 ns | met |
+| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | +0.039 ns (func and shift, fast) | +0.003 ns (func and shift, fast) | met |
+| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | func: at most 2.91 ns at slow and 1.34 ns at fast; shift: clk_test up to 3.07 ns at slow (s_axi_rdata[13], through the clk_half scan mux) | func: at most 2.85 ns at slow and 1.25 ns at fast; shift: 2.94 ns | met in func; over by 0.07 ns in shift mode (listed) |
+| Skew within each domain and per crossing, slow and fast | 0.6 ns | slow: clk_core 0.472, clk_half 0.341, clk_qtr 0.091 ns; crossings 0.031 to 0.375 ns; fast: 0.003 to 0.313 ns | slow: 0.467, 0.327, 0.220 ns; crossings 0.122 to 0.338 ns; fast: 0.043 to 0.244 ns | met |
+| Clock pin slew at the typical corner | 150 ps | 107.9 ps | 109.2 ps | met |
+| Port registers near the mean clock arrival, func and shift | sign-off clocks rule, 0.5 ns (1.2 ns for clk_test) | worst 0.256 ns in func (clk_half), 0.470 ns in shift; the two divider registers are listed as clocked apart | worst 0.318 ns | met |
+| Static IR drop per rail | 2.5% | 0.13% on the worst rail | 0.12% | met |
 | Die area and outline aspect (locked goals) | 3,715,000 to 3,865,000 um2; 1.386 to 1.414 | 3,862,326 um2; 1.390 | the same | met |
-| Utilization of the routed design | 52% within one point | 52.0% (sign-off placement check) | 52.0% | met |
+| Utilization of the routed design | 52% within one point | 52.2% (sign-off placement figure) | 52.0% | met |
 | Replica every 35,328 core cycles (REPLICA_CYCLES) | 35,328 | 35,328 | 35,328 | met |
 | Last tone to replica complete (REPLICA_LATENCY) | 12,000 | 7,835 | 7,835 | met |
 | Receive sample to cleaned sample | 4 clk_qtr cycles | 3 | 3 | met |
-| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,316 mapped without buffers and ties, 64,789 in the final database | 48,162 and 64,985 | met |
+| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,391 mapped without buffers and ties, 65,567 in the final database | 48,316 and 64,789 | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | met |
 | Antenna, DRC, LVS, routing, parasitics | no marker | all pass | all pass | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.8%, branches 98.8%; 28 of 30 and 18 of 20 caught | coverage pass; 29 of 30 and 19 of 20 caught | met |
-| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl: every formal item passes, the random runs print 188 differences at u_coef1 A_BM, pending as a tool limit with `scripts/store_inputs.sh` standing in | 24 of 24; equiv pass; rtl pass | open (tool row) |
-| Reset assertion timing (`scripts/reset_timing.tcl`, specification, section 2.4) | ports and store inputs met | ports +2.742 ns setup and +0.632 ns hold; store inputs +6.458 ns with two cycles; 75 system endpoints open (up to -2.78 ns) | not checked; the old design reads -16.402 ns at cln_data (`runs/reset_timing_before.txt`) | met, with listed open items |
-| Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.008 ns; abstract check pass (`make views-check` on the r19 build) | 0.003 ns | met |
-| CI on a clean checkout, empty HOME | about 20 minutes | 1,014 s (`.ci/run` at `a7720ed` on a clean clone with an empty HOME, while the sign-off run used 8 of the 15 cores) | 1,067 s | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.8%, branches 98.8%; 27 of 30 and 19 of 20 caught | lines 99.8%, branches 98.8%; 28 of 30 and 18 of 20 caught | met |
+| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl: every formal item passes, the random runs print 224 differences at u_hist0 A_BM in cycle 0, pending as a tool limit with `scripts/store_inputs.sh` standing in | 24 of 24; equiv pass; rtl: the same tool limit, 188 differences at u_coef1 A_BM | open (tool row) |
+| Reset assertion timing (`scripts/reset_timing.tcl`, specification, section 2.4) | every judged path meets setup and hold | no violation: ports +3.144 ns setup and +0.656 ns hold; store inputs +8.249 ns (two cycles from the system reset register) and +1.314 ns; system level +0.864 ns and +0.495 ns | 81 violating endpoints under the same check (`runs/reset_timing_r19.txt`): 75 system endpoints up to -2.779 ns, 6 store inputs up to -0.618 ns | met |
+| Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.003 ns; abstract check pass (`make views-check` on the r20 build) | 0.008 ns | met |
+| CI on a clean checkout, empty HOME | about 20 minutes | 836 s (`.ci/run` at `59e9296` on a clean clone with an empty HOME, while the sign-off run used 8 of the 15 cores) | 1,014 s | met |
 
-Of the project's own scripts in r19, the four-state check, the scan shift
-of all 8 chains, the clock report, the reset timing check, the floorplan
-figures and check_floorplan passed, in the same make call
-(`runs/r19-release.rst`).
+Of the project's own scripts in r20, the four-state check, the scan shift
+of all 8 chains, the RTL and netlist comparison of every macro input,
+the clock report, the reset timing check, the floorplan figures and
+check_floorplan passed, in the same make call (`runs/r20-release.rst`).
 
 ## Power
 
-Release 1.4 draws 38.11 mW on the workload (sign-off power check, r19),
-0.49 mW less than release 1.3 (38.60 mW in r18), mostly in the clock tree
-and its latency padding. The workload power by group is given below. The
+Release 1.5 draws 39.23 mW on the workload (sign-off power check, r20),
+1.12 mW more than release 1.4 (38.11 mW in r19): 0.56 mW in latency
+padding (404 cells, the tree stage's group padding and the ECO stage's
+216 pads on early clock sinks), 0.29 mW in the trunk and leaf buffers
+and 0.26 mW in signal buffers. The workload power by group is given
+below. The
 figures come from `scripts/power_breakdown.tcl` on each final database,
 with the sign-off check's typical SPEF and workload activity; its totals
 are within 0.02 mW of the sign-off check's.
 
-| Group | Release 1.1, r13 (mW) | Release 1.2, r16 (mW) | Release 1.4, r19 (mW) |
-|---|---|---|---|
-| Clock tree | 22.29 | 11.36 | 10.85 |
-| - trunk buffers | 8.28 | 4.69 | 4.42 |
-| - leaf buffers | 8.38 | 4.85 | 4.91 |
-| - balancing loads (dummy) | 1.30 | 0.00 | 0.00 |
-| - latency padding | 4.26 | 1.73 | 1.42 |
-| - clock gates and clock unit | 0.06 | 0.09 | 0.10 |
-| Registers | 24.12 | 16.98 | 16.96 |
-| - clock pins | 17.64 | 10.68 | 10.69 |
-| - data | 6.48 | 6.29 | 6.27 |
-| SRAMs | 3.49 | 0.43 | 0.43 |
-| Signal buffers (repair, hold, ports, ECO, SRAM inputs) | 4.76 | 3.53 | 3.60 |
-| Logic | 6.21 | 6.25 | 6.26 |
-| Total (breakdown) | 60.87 | 38.55 | 38.10 |
-| Total (sign-off power check) | 60.88 | 38.56 | 38.11 |
+| Group | Release 1.1, r13 (mW) | Release 1.2, r16 (mW) | Release 1.4, r19 (mW) | Release 1.5, r20 (mW) |
+|---|---|---|---|---|
+| Clock tree | 22.29 | 11.36 | 10.85 | 11.70 |
+| - trunk buffers | 8.28 | 4.69 | 4.42 | 4.57 |
+| - leaf buffers | 8.38 | 4.85 | 4.91 | 5.06 |
+| - balancing loads (dummy) | 1.30 | 0.00 | 0.00 | 0.00 |
+| - latency padding | 4.26 | 1.73 | 1.42 | 1.98 |
+| - clock gates and clock unit | 0.06 | 0.09 | 0.10 | 0.09 |
+| Registers | 24.12 | 16.98 | 16.96 | 16.98 |
+| - clock pins | 17.64 | 10.68 | 10.69 | 10.70 |
+| - data | 6.48 | 6.29 | 6.27 | 6.29 |
+| SRAMs | 3.49 | 0.43 | 0.43 | 0.43 |
+| Signal buffers (repair, hold, ports, ECO, SRAM inputs) | 4.76 | 3.53 | 3.60 | 3.86 |
+| Logic | 6.21 | 6.25 | 6.26 | 6.24 |
+| Total (breakdown) | 60.87 | 38.55 | 38.10 | 39.22 |
+| Total (sign-off power check) | 60.88 | 38.56 | 38.11 | 39.23 |
 
 The clock gates cut the registers' clock pin power and took most of the
 SRAM power, which was the macros' input pins toggling with free-running
@@ -217,7 +219,8 @@ check is shown failing on a bad case by `tests/check_scripts.sh`,
 `make check-floorplan-fails`, `make views-check-fails` or
 `make store-inputs-fails`. The reset timing check failed on release 1.2's
 routed database, rebuilt from `ef4e2e3` (`runs/reset_timing_before.txt`),
-which is not committed. The tree checks have no committed bad case; they
+and on release 1.4's (r19, `runs/reset_timing_r19.txt`, 81 violating
+endpoints), neither of which is committed. The tree checks have no committed bad case; they
 failed on the trial trees of r05 (`runs/r05-closure.rst`). The wire fit
 reads a routed database and its SPEF, which are not committed, so its
 bad cases were run by hand on r06: a SPEF cut at 30 MB (29,450 nets
@@ -255,6 +258,10 @@ align and missing runs fail; the phase 2 restart passes there, because
 the old reset happened to land on a clk_qtr edge in that phase. The reset
 run now expects the ports held at the first aligned edge from E4 of the
 reset latency table, and power-on reset waits 8 cycles before div_align.
+In scan capture the axi run writes a FIR coefficient and drives a tap
+sample, and the correction must reach cln_data, because the FIR's clk_core
+registers take the datapath reset that rst_n bypasses in that mode; the
+mutant that inverts rst_n in that bypass fails it.
 
 | Script | What it checks |
 |---|---|
@@ -262,7 +269,7 @@ reset latency table, and power-on reset waits 8 cycles before div_align.
 | `scripts/scan_shift.sh` | Scan shift through all 8 chains of the final netlist |
 | `scripts/clock_report.tcl` | Insertion delay per tree and skew per domain and per crossing, slow and fast, from extracted parasitics; timing summary per clock pair |
 | `scripts/store_inputs.sh` | RTL and final netlist side by side in Icarus from reset, with random port and register traffic and a mid-run reset: every macro input and output port compared at every clk_core edge, and accesses to both coefficient stores required |
-| `scripts/reset_timing.tcl` | Reset assertion through clear and set pins, with OpenSTA's preset and clear arcs, slow and fast, one corner a session: ports and coefficient store inputs judged, registers of the system level judged from datapath reset launches with listed open items, datapath registers reported |
+| `scripts/reset_timing.tcl` | Reset assertion through clear and set pins, with OpenSTA's preset and clear arcs, slow and fast, one corner a session: ports, coefficient store inputs and registers of the system level judged, each violating endpoint listed and failed; datapath registers reported |
 | `scripts/check_floorplan.py` | Utilization, keep-outs, pin sides, macro orientation, routing and power layers, scan chains |
 | `scripts/floorplan_figures.tcl` | Outline aspect ratio |
 | `scripts/flow_checks.tcl` | Unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies after placement |
@@ -284,7 +291,7 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | `doc/interface.rst` | Ports, port timing, registers and the outcome where requests meet |
 | `doc/integration.rst` | What chip integration must provide |
 | `doc/design_review.rst` | Review findings, their fixes and the tests that cover them |
-| `doc/timing_summary.txt` | Generated timing summary of release 1.4 (r19) |
+| `doc/timing_summary.txt` | Generated timing summary of release 1.5 (r20) |
 | `eco/` | The ECO of release 1.3 as run at `1197673`: RTL and bench patches, cone extraction, stage, picture script and sign-off configuration; not used by the current build |
 | `runs/` | Table of runs (`runs.csv`), a record of each run that decided something, sign-off figures (`signoff.csv`) |
 
@@ -336,24 +343,22 @@ build folder. Runs are pinned to 8 threads.
   together they cost about 12 uW per store on the workload, and removing
   them changes the LMS's rules for open coefficients
   (`runs/r16-release.rst`).
-* Reset-domain crossings into the system level remain. The counters and
-  the register file keep running through a datapath reset and sample
-  event, tag and status registers of the engine, the reader and the LMS,
-  which the clk_core datapath reset clears through its clear tree. From
-  that reset register, the paths into REPLICA_LATENCY, REPLICA_CYCLES,
-  LATE_COUNT, the counters' interval and gate registers and STATUS bits 8
-  and 9 of the read data miss one clk_core cycle by up to 2.78 ns at the
-  slow corner (75 endpoints, printed as open by `scripts/reset_timing.tcl`
-  in r19). A pass_done or event pulse at the assertion edge may therefore
-  be counted with a wrong figure, and a STATUS read one cycle after the
-  assertion may return LOCKED or ENGINE_BUSY unsettled. Clearing those
-  source registers synchronously would make the paths ordinary timed
-  ones; that is an RTL change for a later layout.
-* The coefficient store inputs meet the reset assertion timing only with
-  two clk_core cycles from the clk_core reset registers. The proof is the
-  slot schedule (the first edge after the assertion ends the phase 1 pass
-  read slot, whose write flag is the constant 0), which no timing tool
-  sees; without it the gate enables read -0.47 ns and write_q -0.62 ns.
+* The coefficient store inputs meet the reset assertion timing from the
+  clk_core system reset register with two clk_core cycles. The proof is
+  the slot schedule (the first edge after the assertion ends the phase 1
+  pass read slot, whose write flag is the constant 0), which no timing
+  tool sees. The datapath resets reach the stores through data pins only.
+* The reset timing check judges the ports, the store inputs and the
+  system level, and only reports the datapath registers, on the argument
+  that each is held or cleared by the same assertion or reloaded before
+  it is read; that argument is not checked by a tool.
+* Scan chain 0 covers a region whose registers are all cleared through
+  their data pins, so the stitcher ends it on the nearest flop with a
+  clear pin from another chain, a counter register about 870 um away.
+  Shift timing holds it; the wire is longer than any other chain link.
+* The engine's clock gate is open while the datapath is in reset, so that
+  the synchronous clear reaches its registers, which are therefore
+  clocked through a reset, as the tone intake's and the LMS's were.
 * rst_n reaches the divider registers in shift mode, through the phase
   counter's reset window, which takes the scan-mode reset bypass. The
   dividers are bypassed in shift mode, and the sign-off configuration
@@ -364,24 +369,40 @@ build folder. Runs are pinned to 8 threads.
   released, although the dividers still jump until the release flags
   rise. No run sends div_align in that window, which the integration
   notes forbid.
-* Release 1.4 is not signed off. The sign-off RTL comparison's random
-  runs print 188 differences at u_coef1.u_ram/A_BM, in cycle 0 of 3 of
-  64 runs, while its formal items prove every macro input equal and the
-  gate-level bench passes. The netlist holds one register for each half
-  of that store's mask register, whose RTL bits synthesis merged. Release
-  1.2's build passes the same check; its random runs leave 249 mask pins
-  of the stores unknown in the RTL and do not compare them, while r19's
-  print no such note. The cause inside the tool's random runs was not found. The
-  item is pending as a tool limit, `scripts/store_inputs.sh` stands in,
-  and `signoff run --release` was not run, since it allows nothing open.
+* Release 1.5 is not signed off. The sign-off RTL comparison's random
+  runs print 224 differences at u_hist0.u_ram/A_BM in cycle 0 (r19 printed
+  188 at u_coef1.u_ram/A_BM), while its formal items prove every macro
+  input equal and the gate-level bench passes. The runs start from random
+  register states, and the netlist drives those pins from four registers
+  (u_hist0.wmask_q[0], [16], [32] and [48]) where the RTL holds 64 whose
+  inputs are equal by construction, so the RTL's bits start apart where
+  the netlist's cannot; the first five pins listed, A_BM[17] to [21],
+  are driven in the netlist by u_hist0.wmask_q[16], whose RTL bits 17 to
+  21 are registers of their own. The item is pending
+  as a tool limit, `scripts/store_inputs.sh` stands in, and
+  `signoff run --release` was not run, since it allows nothing open.
 * Releases 1.1 to 1.3 each have their own passing builds (r13; r16 and
-  r18; r18). Release 1.4's flow stages were built at `118517a`, with flow
-  inputs equal to those of the build commit, and a clean build of
-  `7e5d677` gave the same database (`runs/r19-release.rst`).
-* Hold at the fast corner is +0.003 ns in r19, in both modes, and setup
-  at slow +0.030 ns. Both are thin. The ECO stage's hold rounds read
-  +0.003 ns at fast and passed the database on unchanged, since a round
-  with nothing to repair does so (`runs/r19-release.rst`).
+  r18; r18). Release 1.5's flow stages were built in one clean clone at
+  the commits from `3abd522` to `59e9296`, each stage at the commit whose
+  inputs it hashes; no clean build of `59e9296` from an empty build
+  folder was made (`runs/r20-release.rst`).
+* Setup at slow is +0.046 ns and hold at fast +0.039 ns in r20, in both
+  modes; setup is thin. The ECO stage's setup round now leaves early
+  clock sinks unpadded where their registers launch paths with under
+  0.5 ns of setup slack and lie within 0.5 ns of the latest sink (88 in
+  r20), so those sinks set the clock spread.
+* In shift mode the clk_test tree reaches 3.07 ns at the slow corner
+  (s_axi_rdata[13], through the clk_half scan mux; timing summary of
+  r20), over the 3.0 ns insertion target, which every functional tree
+  meets (at most 2.91 ns). Shift timing and the sign-off clocks check in
+  shift mode pass; r19's shift tree reached 2.94 ns.
+* The pins are placed by the flow, so each complete layout moves them:
+  183 of the 225 pins moved against release 1.4, by up to 334 um
+  (integration notes, section 9).
+* The tone intake's gated subtree is the latest clk_core group: its
+  registers lie in two bands either side of a history store, and the
+  tree stage moves the subtree's root buffer beside the gate when the
+  builder puts it more than 50 um away (142 um in r20).
 * The project's tree checks count no fanout, so the fanout miss of r14's
   gated trees showed only at sign-off.
 * The ECO's hold rounds found no wire to remove on the nets that their
@@ -391,26 +412,28 @@ build folder. Runs are pinned to 8 threads.
 * Images of tones 897 to 1,023 from the first halfband stage fall on
   receive tones 1,025 to 1,151 (design review R15). This is open with the
   owner of the requirements.
-* The placed count (60,719 in r19) is well above the estimate of about
+* The placed count (61,156 in r20) is well above the estimate of about
   34,000. The engine's complex multiplier, the FIR and the interpolator
   are the largest parts. The planned count is 68,000, and the sign-off
   size check passes.
-* Four mutants survive in r19: u_counters.elapsed_load[1] stuck at 1 (a
+* Four mutants survive in r20: u_counters.elapsed_load[1] stuck at 1 (a
   flag of a 32-bit latency counter that needs 2^32 cycles);
-  u_lms.c_valid_q stuck at 1 on product_low_q, which is equivalent to the
-  design (read_valid_q is c_valid_q one cycle later, so the accumulator
-  reads the same product with or without it); u_lms.err_valid_q stuck at
-  1 in the LMS pipeline's gate enable, which only opens the gate more
-  often, since every register behind it loads under its own enable; and
-  u_fft's start_request stuck at 0 in the logic of pass_start, which then
-  never clears a complete flag at a pass start. The last is equivalent
-  too: consecutive passes alternate between the two buffers, and the
-  reader only chooses the buffer of the newest completion, so the stale
-  flag of the buffer being written is never read. The mutant draw changes
-  with the RTL; r18 drew neither of the last two. The inverted
-  clock of the counters' event gate and the inverted sampling phase, which
-  survived in r16, are now caught by a bench check in scan capture, where
-  the register file samples every clk_core edge (design review R49). The
+  u_lms.err_valid_q stuck at 1 in the LMS pipeline's gate enable, which
+  only opens the gate more often, since every register behind it loads
+  under its own enable; the reset value of u_tone_intake.sym_oldest
+  stuck at 1, which is equivalent to the design, since sym_oldest is read
+  only with both symbols pending and the first pending symbol after a
+  reset writes it; and, among the control mutants, the reset value of
+  u_lms.adapt_q stuck at 1, also equivalent, since adapt_q is read only
+  with a window event, which the reader's registers, cleared up to the
+  release edge, cannot give in the cycle before adapt_q is first
+  sampled. The last two were drawn on the new clear code; the mutant
+  draw changes with the RTL. A fifth, rst_n inverted in the FIR's reset
+  bypass in scan mode, survived the first draw on the new RTL and is
+  caught by the bench's scan capture FIR check. The inverted clock of the
+  counters' event gate and the inverted sampling phase, which survived
+  in r16, are caught by a bench check in scan capture, where the
+  register file samples every clk_core edge (design review R49). That
   check takes the read latency of LOCKED and of the counts as equal,
   which the interface specification does not state.
 * The bench aims its same-edge writes of 1 to CLIPPED, and its RESTART
