@@ -354,8 +354,9 @@ build folder. Runs are pinned to 8 threads.
   it is read; that argument is not checked by a tool.
 * Scan chain 0 covers a region whose registers are all cleared through
   their data pins, so the stitcher ends it on the nearest flop with a
-  clear pin from another chain, a counter register about 870 um away.
-  Shift timing holds it; the wire is longer than any other chain link.
+  clear pin from another chain, a counter register 872 um from the
+  chain's last flop. Shift-mode timing and the scan shift check pass
+  with that link; its length against the other links was not measured.
 * The engine's clock gate is open while the datapath is in reset, so that
   the synchronous clear reaches its registers, which are therefore
   clocked through a reset, as the tone intake's and the LMS's were.
