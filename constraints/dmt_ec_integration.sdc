@@ -187,7 +187,7 @@ set_load 0.010 [all_outputs]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode: the clock muxes select the root delay output, so clk_test
+# Shift mode: the clock muxes select the test clock feed, so clk_test
 # drives all three trees
 set_case_analysis 1 [get_ports scan_mode]
 

@@ -17,7 +17,7 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk_test]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode: the clock muxes select the root delay output, so clk_test
+# Shift mode: the clock muxes select the test clock feed, so clk_test
 # drives all three trees. scan_en stays free to time shift and capture.
 set_case_analysis 1 [get_ports scan_mode]
 

@@ -339,6 +339,13 @@ R62   Spec 2.4 gave the error tone rule before a   minor     Spec 2.4 states the
       cycles before it may be lost without a
       count, and one up to 16 cycles before the
       reset may lose its update.
+R63   In shift mode the test clock reached         serious   The clock muxes take the test     ``scripts/clock_report.tcl``
+      clk_half and clk_qtr 0.26 ns after the                 clock from a delay cell of their  in both modes, and the clock
+      divided clocks, since the root delay cell              own beside them (spec 2.1). The   tree checks
+      that fed the mux test inputs also drove                insertion limit is judged in
+      the clk_core root buffer, and a clk_half               both modes.
+      register reached 3.07 ns at slow. The
+      clock report judged func mode only.
 ====  ===========================================  ========  ================================  ==============================
 
 2. Open Items

@@ -65,17 +65,23 @@ Hold uncertainty is 0.05 ns for every clock.
 The clock structure in ``ec_clock_reset`` is fixed as follows.
 
 * The clk_core pin drives one buffer, placed by the flow, which drives the
-  two divider registers and the root delay cell ``u_core_delay``
-  (sg13g2_dlygate4sd1_1). Nothing else is clocked ahead of the trees, and
-  no register hangs on the pin itself.
+  two divider registers, the root delay cell ``u_core_delay``
+  (sg13g2_dlygate4sd1_1) and the test clock feed. Nothing else is clocked
+  ahead of the trees, and no register hangs on the pin itself.
 * The clk_core tree starts at the output of ``u_core_delay``. Its delay
   stands in for the divider clock-to-output, so that the three trees start
   at about the same time.
 * ``u_half_mux`` and ``u_qtr_mux`` (sg13g2_mux2_2) select the divider
-  output when scan_mode is 0 and the ``u_core_delay`` output when
-  scan_mode is 1. The clk_half and clk_qtr trees start at their outputs.
-  Because the test inputs come after the root delay, the three trees are
-  balanced in scan capture as well as in functional mode.
+  output when scan_mode is 0 and the test clock feed when scan_mode is 1.
+  The clk_half and clk_qtr trees start at their outputs.
+* The test clock feed is a second sg13g2_dlygate4sd1_1 that the clock
+  tree stage adds beside the muxes, and it drives only their test inputs.
+  The RTL connects the test inputs to the ``u_core_delay`` output, which
+  is the same clock, but there the clk_core root buffer loads them and the
+  test clock reaches the mux outputs about 0.26 ns after the divided
+  clocks. From the feed it reaches them within 0.05 ns of the divided
+  clocks, so each register has nearly the same insertion delay in both
+  modes.
 
 The divider registers run from the clk_core pin at all times and are
 never reset by rst_n, so they follow div_align while rst_n is asserted.

@@ -225,8 +225,8 @@ foreach macro $macros {
     [$macro findITerm A_CLK] disconnect
 }
 
-# The clock mux test inputs stay on the root delay output, which keeps the
-# shift mode trees in step with func mode.
+# The clock mux test inputs are kept out of the tree builder and later get
+# a delay cell of their own.
 set mux_inputs {}
 foreach iterm [$core_root_net getITerms] {
     if {[$iterm isInputSignal] && [string match *_mux [[$iterm getInst] getName]]} {
@@ -383,10 +383,6 @@ estimate_parasitics -placement
 # a strong buffer right at its output, so that none of them drives the
 # wire to the tree. The tree builder skips a net that a buffer already
 # drives, so these come after it.
-foreach mux_input $mux_inputs {
-    $mux_input connect $core_root_net
-}
-estimate_parasitics -placement
 set tree_nets {}
 foreach {name driver_name} [list core $core_delay_cell half $half_mux_cell qtr $qtr_mux_cell] {
     set net [[[$block findInst $driver_name] findITerm X] getNet]
@@ -402,6 +398,32 @@ foreach {name driver_name} [list core $core_delay_cell half $half_mux_cell qtr $
     dict set tree_nets $name [[[lindex $loads 0] getNet] getName]
     move_driver [dict get $tree_nets $name] ${name}_clock_root [location_of $driver]
 }
+
+# ----------------------------------------------------------------------------
+# Test clock feed
+# ----------------------------------------------------------------------------
+
+# On the root delay output, loaded by the clk_core root buffer, the mux test
+# inputs took the clock 0.14 ns after the divider outputs and with a slower
+# edge, so that in shift mode clk_half and clk_qtr started 0.26 ns later
+# than in func mode and the latest clk_half register reached 3.07 ns (r20).
+# The test inputs get a root delay cell of their own on the port buffer's
+# net, beside the muxes, which drives only them and stands in for the
+# divider clock-to-output as the root delay does.
+set test_feed_cell sg13g2_dlygate4sd1_1
+set port_tree_net [[lindex $port_loads 0] getNet]
+set xs {}
+set ys {}
+foreach mux_input $mux_inputs {
+    $mux_input connect $port_tree_net
+    lassign [location_of $mux_input] x y
+    lappend xs $x
+    lappend ys $y
+}
+insert_buffer -net [$port_tree_net getName] -load_pins [lmap iterm $mux_inputs {pin_of $iterm}] \
+    -buffer_cell $test_feed_cell -buffer_name test_clock_feed -net_name test_clock_feed
+move_driver [[[lindex $mux_inputs 0] getNet] getName] test_clock_feed \
+    [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 
 # ----------------------------------------------------------------------------
 # Branches for the sinks at the pin
@@ -912,6 +934,18 @@ for {set pass 0} {$pass < 5} {incr pass} {
 }
 
 report_groups [format "After balancing to %.3f ns, slow corner, func mode (ns)" $target]
+
+# Clock mux outputs in both modes
+lappend report_lines "" "Clock mux outputs, slow corner (ns)" "" [format "  %-28s %7s %7s" mux func shift]
+foreach mux [list $half_mux_cell $qtr_mux_cell] {
+    set output [get_pins $mux/X]
+    set func_arrival [get_property $output arrival_max_rise]
+    set_case_analysis 1 [get_ports scan_mode]
+    set shift_arrival [get_property $output arrival_max_rise]
+    set_case_analysis 0 [get_ports scan_mode]
+    lappend report_lines [format "  %-28s %7.3f %7.3f" $mux $func_arrival $shift_arrival]
+    puts [lindex $report_lines end]
+}
 unset_case_analysis [get_ports scan_mode]
 
 set handle [open $reports_dir/clock_tree_groups.txt w]

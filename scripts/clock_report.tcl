@@ -20,16 +20,15 @@ proc fail {message} {
 
 set odb_path    [setting CLOCK_ODB build/flow/final.odb]
 set sdc_path    [setting CLOCK_SDC constraints/dmt_ec_func.sdc]
-set mode_name   [setting CLOCK_MODE func]
+set shift_sdc   [setting CLOCK_SHIFT_SDC constraints/dmt_ec_shift.sdc]
 set corners     [setting CLOCK_CORNERS {slow fast}]
 set parasitics  [setting CLOCK_PARASITICS spef]
 set work_dir    [setting CLOCK_WORK build/checks/clock_report]
 set report_path [setting CLOCK_REPORT $work_dir/clock_report.txt]
 
-# The timing summary of a release adds the shift mode, and names the run
-# and the commit that it was made from.
+# The timing summary of a release names the run and the commit that it
+# was made from
 set summary_path [setting CLOCK_SUMMARY ""]
-set shift_sdc    [setting CLOCK_SHIFT_SDC constraints/dmt_ec_shift.sdc]
 set run_name     [setting CLOCK_RUN ""]
 set commit       [setting CLOCK_COMMIT ""]
 
@@ -42,7 +41,10 @@ set interface_ports {
     reset {rst_n}
 }
 
-# The specification's clock targets, in ns
+# The specification's clock targets, in ns. The insertion limit holds in
+# both modes. The skew limit holds for the functional trees and their
+# crossings, and the spread of clk_test over all three trees is only
+# reported, since a shift path has the whole test period for setup.
 set max_insertion [setting CLOCK_MAX_INSERTION 3.0]
 set max_skew      [setting CLOCK_MAX_SKEW 0.6]
 
@@ -389,10 +391,7 @@ if {$openroad eq ""} {
 if {$summary_path ne "" && ($run_name eq "" || $commit eq "")} {
     fail "a timing summary needs CLOCK_RUN and CLOCK_COMMIT"
 }
-set modes [list $mode_name $sdc_path]
-if {$summary_path ne ""} {
-    lappend modes shift $shift_sdc
-}
+set modes [list func $sdc_path shift $shift_sdc]
 
 set all_results {}
 foreach {mode mode_sdc} $modes {
@@ -416,8 +415,6 @@ foreach {mode mode_sdc} $modes {
         close $handle
     }
 }
-set results [dict get $all_results $mode_name]
-
 # ----------------------------------------------------------------------------
 # Tables of one corner
 # ----------------------------------------------------------------------------
@@ -509,39 +506,44 @@ lappend notes "paths are counted by interface."
 
 set lines {}
 set failures {}
-lappend lines "Clock trees of [file tail $odb_path], mode $mode_name ([file tail $sdc_path])"
+lappend lines "Clock trees of [file tail $odb_path], modes func ([file tail $sdc_path]) and shift ([file tail $shift_sdc])"
 lappend lines ""
 lappend lines {*}$notes
-lappend lines [format "Limits: insertion delay %.2f ns, skew %.2f ns." $max_insertion $max_skew]
+lappend lines [format "Limits: insertion delay %.2f ns in both modes, skew %.2f ns in func mode." $max_insertion $max_skew]
 
-dict for {corner result} $results {
-    lappend lines ""
-    lappend lines "Corner $corner, parasitics [dict get $result parasitics]"
-    lappend lines ""
-    lappend lines {*}[corner_lines $result]
+dict for {mode corner_results} $all_results {
+    dict for {corner result} $corner_results {
+        lappend lines ""
+        lappend lines "Mode $mode, corner $corner, parasitics [dict get $result parasitics]"
+        lappend lines ""
+        lappend lines {*}[corner_lines $result]
 
-    dict for {clock tree} [dict get $result trees] {
-        lassign $tree count low high mean
-        if {$count == 0} {
-            lappend failures "$corner: $clock reaches no flip-flop or macro"
+        dict for {clock tree} [dict get $result trees] {
+            lassign $tree count low high mean
+            if {$count == 0} {
+                lappend failures "$mode $corner: $clock reaches no flip-flop or macro"
+                continue
+            }
+            set skew [expr {$high - $low}]
+            if {$high > $max_insertion} {
+                lappend failures [format "%s %s: %s insertion delay %.3f ns exceeds %.2f ns" \
+                    $mode $corner $clock $high $max_insertion]
+            }
+            if {$mode eq "func" && $skew > $max_skew} {
+                lappend failures [format "%s %s: %s skew %.3f ns exceeds %.2f ns" \
+                    $mode $corner $clock $skew $max_skew]
+            }
+        }
+        if {$mode ne "func"} {
             continue
         }
-        set skew [expr {$high - $low}]
-        if {$high > $max_insertion} {
-            lappend failures [format "%s: %s insertion delay %.3f ns exceeds %.2f ns" \
-                $corner $clock $high $max_insertion]
-        }
-        if {$skew > $max_skew} {
-            lappend failures [format "%s: %s skew %.3f ns exceeds %.2f ns" \
-                $corner $clock $skew $max_skew]
-        }
-    }
-    dict for {launch captures} [dict get $result crossings] {
-        dict for {capture crossing} $captures {
-            set skew [lindex $crossing 1]
-            if {$skew > $max_skew} {
-                lappend failures [format "%s: skew %.3f ns from %s to %s exceeds %.2f ns" \
-                    $corner $skew $launch $capture $max_skew]
+        dict for {launch captures} [dict get $result crossings] {
+            dict for {capture crossing} $captures {
+                set skew [lindex $crossing 1]
+                if {$skew > $max_skew} {
+                    lappend failures [format "%s %s: skew %.3f ns from %s to %s exceeds %.2f ns" \
+                        $mode $corner $skew $launch $capture $max_skew]
+                }
             }
         }
     }

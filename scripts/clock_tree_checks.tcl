@@ -24,10 +24,10 @@ set odb_path    [setting CHECK_ODB build/flow/clock_tree.odb]
 set work_dir    [setting CHECK_WORK build/checks/clock_tree_checks]
 set report_path [setting CHECK_REPORT $work_dir/clock_tree_checks.txt]
 
-# Mode, corner and what each session measures. The insertion and skew
-# limits hold for the functional clocks. In shift mode the test clock
-# reaches clk_half and clk_qtr through the root delay cell as well, and
-# its trees are reported against the port windows and slack only.
+# Mode, corner and what each session measures. The insertion limit holds
+# in both modes, and the skew limit for the functional clocks. In shift
+# mode the test clock reaches clk_half and clk_qtr through the clock muxes,
+# and its spread over the three trees is reported without a limit.
 set sessions {
     func  slow    {timing window trees}
     func  fast    {timing window trees}
@@ -323,7 +323,7 @@ foreach result $results {
             set lowest  [expr {min($lowest, $low)}]
             set highest [expr {max($highest, $high)}]
             lappend lines [format "  %-8s %7d %9.3f %9.3f %9.3f %9.3f" $domain $count $low $high $mean [expr {$high - $low}]]
-            if {$mode eq "func" && $high > $max_insertion} {
+            if {$high > $max_insertion} {
                 lappend failures [format "%s %s: %s insertion %.3f ns over %.1f ns" $mode $corner $domain $high $max_insertion]
             }
         }
