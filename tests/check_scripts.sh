@@ -67,9 +67,11 @@ expect_failure scan_shift_wrong_length \
 # -----------------------------------------------------------------------------
 
 clock_case() {
-    CLOCK_CASE_ODB="$work/unbalanced.odb" \
-        openroad -no_init -no_splash -exit tests/cases/clock_report/unbalanced.tcl || return 2
-    CLOCK_ODB="$work/unbalanced.odb" \
+    local design="$1"
+    shift
+    CLOCK_CASE_DESIGN="$design" CLOCK_CASE_ODB="$work/$design.odb" \
+        openroad -no_init -no_splash -exit tests/cases/clock_report/database.tcl || return 2
+    env "$@" CLOCK_ODB="$work/$design.odb" \
     CLOCK_SDC=tests/cases/clock_report/unbalanced.sdc \
     CLOCK_PARASITICS=none \
     CLOCK_WORK="$work/clock_report" \
@@ -77,10 +79,15 @@ clock_case() {
 }
 
 expect_failure clock_report_unbalanced \
-    "slow: clk_half insertion delay
-slow: skew
+    "func slow: clk_half insertion delay
+func slow: skew
 from clk_core to clk_half exceeds 0.60 ns" \
-    clock_case
+    clock_case unbalanced
+
+# Functional trees within both limits and a late test clock
+expect_failure clock_report_late_test_clock \
+    "shift slow: clk_test insertion delay" \
+    clock_case late_test_clock CLOCK_SHIFT_SDC=tests/cases/clock_report/late_test_clock_shift.sdc
 
 expect_failure clock_report_missing_database \
     "database not found" \

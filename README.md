@@ -267,7 +267,7 @@ mutant that inverts rst_n in that bypass fails it.
 |---|---|
 | `scripts/xcheck.sh` | Four-state Icarus simulation: no control output unknown after reset (RTL or netlist) |
 | `scripts/scan_shift.sh` | Scan shift through all 8 chains of the final netlist |
-| `scripts/clock_report.tcl` | Insertion delay per tree and skew per domain and per crossing, slow and fast, from extracted parasitics; timing summary per clock pair |
+| `scripts/clock_report.tcl` | Insertion delay per tree in func and shift mode, skew per domain and per crossing in func mode, slow and fast, from extracted parasitics; timing summary per clock pair |
 | `scripts/store_inputs.sh` | RTL and final netlist side by side in Icarus from reset, with random port and register traffic and a mid-run reset: every macro input and output port compared at every clk_core edge, and accesses to both coefficient stores required |
 | `scripts/reset_timing.tcl` | Reset assertion through clear and set pins, with OpenSTA's preset and clear arcs, slow and fast, one corner a session: ports, coefficient store inputs and registers of the system level judged, each violating endpoint listed and failed; datapath registers reported |
 | `scripts/check_floorplan.py` | Utilization, keep-outs, pin sides, macro orientation, routing and power layers, scan chains |
