@@ -92,6 +92,7 @@ set clock_aim    0.05
 set clock_window_end 1e30
 set pad_launch_margin 0.5
 set pad_spread        0.5
+set pad_step_slack    0.25
 
 # Register and SRAM clock pins with their arrival at the slow corner. The
 # dividers hang on the clock port's buffer, ahead of every tree, and are
@@ -253,13 +254,27 @@ proc balance_clock_sinks {} {
         puts [format "ECO: clock sink %s left unpadded at %.3f ns, launch slack %.3f ns" \
             $pin [dict get $arrivals $pin] $launch_slack]
     }
+    # A register whose launched paths hold less than pad_step_slack takes
+    # no further pad, since one pad adds up to 0.2 ns. In the first build
+    # of r21 the engine's phase copy lay 0.71 ns below the latest sink, out
+    # of the rule above, and two pads took it from 2.383 to 2.725 ns and the
+    # IFFT write data paths that it launches to -0.062 ns.
     set padded 0
+    set stopped [dict create]
     for {set pass 0} {$pass < 3} {incr pass} {
         set groups [dict create]
         dict for {pin arrival} $arrivals {
-            if {$arrival < $start + $::clock_aim && ![dict exists $kept_early $pin]} {
-                dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+            if {$arrival >= $start + $::clock_aim || [dict exists $kept_early $pin]} {
+                continue
             }
+            if {[regsub {/CLK$} $pin /Q launch_pin]} {
+                set launch_slack [get_property [get_pins $launch_pin] slack_max]
+                if {$launch_slack ne "" && $launch_slack < $::pad_step_slack} {
+                    dict set stopped $pin [list $arrival $launch_slack]
+                    continue
+                }
+            }
+            dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
         }
         # A leaf net is padded only where one of its sinks is early
         set groups [dict filter $groups script {net pins} {
@@ -275,6 +290,9 @@ proc balance_clock_sinks {} {
             incr padded
         }
         set arrivals [clock_sink_arrivals]
+    }
+    dict for {pin figures} $stopped {
+        puts [format "ECO: clock sink %s pads stopped at %.3f ns, launch slack %.3f ns" $pin {*}$figures]
     }
     lassign [clock_window_misses $arrivals $start] early late
     set values [lsort -real [dict values $arrivals]]
@@ -321,11 +339,32 @@ proc round_figures {log} {
          [lindex [corner_check fast shift ${log}_fast_shift] 1]
 }
 
+# A final round that stops leaves the database of the rounds before it,
+# which sign-off then judges. In the first build of r21 repair_timing
+# stopped there on a net whose global route reached one of its two pins
+# (RSZ-0074).
 proc run_later_rounds {} {
     foreach {round corner} {mend slow hold fast hold_shift fast mend_final slow setup_final slow} {
         if {[catch {exec env ECO_ROUND=$round FLOW_CORNER=$corner openroad -no_init -exit [info script] \
                 > $::flow_dir/logs/eco_$round.log 2>@1}]} {
-            error "ECO $round round stopped, see $::flow_dir/logs/eco_$round.log"
+            if {$round ni $::final_rounds} {
+                error "ECO $round round stopped, see $::flow_dir/logs/eco_$round.log"
+            }
+            set reason [lindex [split [string trim [exec tail -2 $::flow_dir/logs/eco_$round.log]] \n] 0]
+            set kept $::flow_dir/eco_before_$round
+            if {[file exists $kept.odb]} {
+                file copy -force $kept.odb $::flow_dir/eco.odb
+                foreach corner {slow fast} {
+                    file copy -force ${kept}_$corner.spef $::flow_dir/eco_$corner.spef
+                }
+                foreach path [glob $::flow_dir/eco.odb $::flow_dir/eco_*.spef] {
+                    file mtime $path [clock seconds]
+                }
+            }
+            set handle [open $::figures a]
+            puts $handle "$round round stopped, eco.odb stands: $reason"
+            close $handle
+            puts "ECO $round round stopped, eco.odb stands: $reason"
         }
     }
 }
