@@ -283,9 +283,22 @@ proc balance_clock_sinks {} {
         if {[dict size $groups] == 0} {
             break
         }
+        # A pad goes to the centre of its sinks, so that the leaf buffer
+        # drives the wire to them. Left to insert_buffer, the pad of the
+        # engine's phase copy in the first build of r21 sat 210 um from the
+        # register and added 0.34 ns once routed, against 0.13 ns estimated.
         dict for {net pins} $groups {
+            set xs {}
+            set ys {}
+            foreach pin $pins {
+                lassign [iterm_location [iterm_of_pin $pin]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                             [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
             set name eco_clock_pad_${pass}_$padded
-            insert_buffer -net $net -load_pins [get_pins $pins] \
+            insert_buffer -net $net -load_pins [get_pins $pins] -location $centre \
                 -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name $name
             incr padded
         }

@@ -69,12 +69,36 @@ one line (``runs/clock_report_r20.txt``)::
 =======
 
 The change was first tried on the tree stage alone, in a copy of r20's
-build at 8 threads. Its tree stage report equals that of the release
-build byte for byte.
+build at 8 threads. Its tree stage report equals that of the builds below
+byte for byte.
 
-Release 1.6 was then built in one call, ``make signoff
-SIGNOFF_FLAGS=--record``, in a clean clone of the build commit
-``2584547`` with an empty build folder, at 8 threads. Synthesis and the
-floorplan gave files identical to r20's (same SHA-256 of ``synth.v`` and
-``floorplan.odb``), and the place stage's input hash matched r20's, so
-placement, the scan chains and the pins are those of release 1.5.
+The first build (r21a in ``runs.csv``) ran ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of ``2584547`` with an empty
+build folder, at 8 threads. Synthesis, the floorplan and placement gave
+files identical to r20's (the same SHA-256 of ``synth.v``,
+``floorplan.odb`` and ``place.odb``), so the placement, the scan chains
+and the pins are those of release 1.5. The tree stage put the mux outputs
+at 0.629/0.655 ns in shift mode and 0.665/0.688 ns in func mode. Routed,
+setup was -0.056 ns on two endpoints of the engine's complex multiplier
+(``u_fft.u_cmul.low_q[9]`` to ``sum_q[23]`` and ``sum_q[25]``), and every
+other endpoint had at least +0.058 ns.
+
+The ECO stage of that build stopped. Its setup round mended the three
+multiplier endpoints with capture clock delays, but padded the engine's
+phase copy ``u_phase_fft.phase_q[1]`` from 2.383 to 2.725 ns. That
+register lay 0.71 ns below the latest sink, out of reach of the rule of
+r20 that leaves such registers unpadded within 0.5 ns of the latest sink,
+and the IFFT write data paths that it launches fell to -0.062 ns. The
+round was undone, which left the routed clock spread (2.243 to 3.090 ns
+with the flow's derates). The later rounds ran on the routed database,
+and in the setup_final round ``repair_timing`` stopped with RSZ-0074 (a
+net whose global route reached one of its two pins), which stopped the
+stage.
+
+The ECO stage was then changed in two places. An early sink whose
+launched paths hold under 0.25 ns of setup slack takes no further pad,
+since one pad adds up to 0.2 ns. A final round that stops leaves the
+database of the rounds before it, with a line in the ECO figures, and the
+stage goes on. The changed stage was tried on the routed database of the
+first build, and release 1.6 was built from ``b6057e3`` in the same way
+as the first build.

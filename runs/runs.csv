@@ -93,3 +93,7 @@ r20-release,global_route,,,,-0.757,-37.681,-0.104,,,3.777
 r20-release,route,65227,9221,52.1,-0.006,-0.006,-0.361,,0,3.777
 r20-release,final,65567,9467,52.2,0.046,0.000,-0.357,,0,3.777
 r20-release,signoff,,,52.2,0.046,,0.039,,0,3.777
+r21a-first-build,place,61156,6835,49.8,-0.517,-2.260,-0.707,,,3.777
+r21a-first-build,clock_tree,64291,8624,51.6,-0.164,-0.458,0.168,,,3.777
+r21a-first-build,global_route,,,,-0.820,-37.154,-0.070,,,3.777
+r21a-first-build,route,65091,9195,52.0,-0.057,-0.067,-0.094,,0,3.777
