@@ -93,6 +93,7 @@ set clock_window_end 1e30
 set pad_launch_margin 0.5
 set pad_spread        0.5
 set pad_step_slack    0.25
+set pad_reach         60.0
 
 # Register and SRAM clock pins with their arrival at the slow corner. The
 # dividers hang on the clock port's buffer, ahead of every tree, and are
@@ -257,7 +258,7 @@ proc balance_clock_sinks {} {
     # A register whose launched paths hold less than pad_step_slack takes
     # no further pad, since one pad adds up to 0.2 ns. In the first build
     # of r21 the engine's phase copy lay 0.71 ns below the latest sink, out
-    # of the rule above, and two pads took it from 2.383 to 2.725 ns and the
+    # of the rule above, and its pad took it from 2.383 to 2.725 ns and the
     # IFFT write data paths that it launches to -0.062 ns.
     set padded 0
     set stopped [dict create]
@@ -283,24 +284,39 @@ proc balance_clock_sinks {} {
         if {[dict size $groups] == 0} {
             break
         }
-        # A pad goes to the centre of its sinks, so that the leaf buffer
-        # drives the wire to them. Left to insert_buffer, the pad of the
-        # engine's phase copy in the first build of r21 sat 210 um from the
-        # register and added 0.34 ns once routed, against 0.13 ns estimated.
+        # A pad drives only sinks near each other, from their centre, so
+        # that the leaf buffer drives the wire to them. In the first build of
+        # r21 one pad drove the engine's phase copy and two sinks 250 um away
+        # from a point between them, and added 0.34 ns once routed against
+        # 0.13 ns in the session's own timing.
         dict for {net pins} $groups {
-            set xs {}
-            set ys {}
+            set places [dict create]
             foreach pin $pins {
-                lassign [iterm_location [iterm_of_pin $pin]] x y
-                lappend xs $x
-                lappend ys $y
+                dict set places $pin [iterm_location [iterm_of_pin $pin]]
             }
-            set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                             [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-            set name eco_clock_pad_${pass}_$padded
-            insert_buffer -net $net -load_pins [get_pins $pins] -location $centre \
-                -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name $name
-            incr padded
+            while {[dict size $places] > 0} {
+                lassign [lindex [dict values $places] 0] first_x first_y
+                set members {}
+                set xs {}
+                set ys {}
+                dict for {pin place} $places {
+                    lassign $place x y
+                    if {abs($x - $first_x) + abs($y - $first_y) <= $::pad_reach} {
+                        lappend members $pin
+                        lappend xs $x
+                        lappend ys $y
+                    }
+                }
+                foreach pin $members {
+                    dict unset places $pin
+                }
+                set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+                set name eco_clock_pad_${pass}_$padded
+                insert_buffer -net $net -load_pins [get_pins $members] -location $centre \
+                    -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name $name
+                incr padded
+            }
         }
         set arrivals [clock_sink_arrivals]
     }
