@@ -152,7 +152,7 @@ Bits that the table does not name read 0, and writes to them are ignored.
 ID[31:8] is 0x0EC1_7A. ID[7:0] is the revision of the register map and
 function, listed below, so that software can tell the two designs apart.
 It does not count layouts or fault fixes: releases 1.0 to 1.2 read
-revision 1, and releases 1.3 to 1.5 read revision 2.
+revision 1, and releases 1.3 to 1.6 read revision 2.
 
 ========  ===========  ==========================================
 Revision  ID           Design

@@ -268,7 +268,7 @@ test clock drives the same three trees through the clock muxes. The skew
 that the timing summary gives for clk_test is the spread over every
 register of the block, from the earliest register of one tree to the latest
 of another, and it is larger than the skew of any functional tree or
-crossing (0.631 ns at the slow corner in release 1.5). It is not held to the 0.6 ns limit, because a shift path has
+crossing (0.624 ns at the slow corner in release 1.6). It is not held to the 0.6 ns limit, because a shift path has
 the 40 ns test period for setup, and what the spread can break is hold.
 Hold in shift mode is signed off at the slow and fast corners, with the
 same 0.05 ns uncertainty as in func mode.

@@ -97,3 +97,9 @@ r21a-first-build,place,61156,6835,49.8,-0.517,-2.260,-0.707,,,3.777
 r21a-first-build,clock_tree,64291,8624,51.6,-0.164,-0.458,0.168,,,3.777
 r21a-first-build,global_route,,,,-0.820,-37.154,-0.070,,,3.777
 r21a-first-build,route,65091,9195,52.0,-0.057,-0.067,-0.094,,0,3.777
+r21-release,place,61156,6835,49.8,-0.517,-2.260,-0.707,,,3.777
+r21-release,clock_tree,64291,8624,51.6,-0.164,-0.458,0.168,,,3.777
+r21-release,global_route,,,,-0.820,-37.154,-0.070,,,3.777
+r21-release,route,65091,9195,52.0,-0.057,-0.067,-0.094,,0,3.777
+r21-release,final,65441,9541,52.1,0.050,0.000,-0.189,,0,3.777
+r21-release,signoff,,,52.1,0.050,,0.012,,0,3.777

@@ -10,19 +10,20 @@ together with a 16-tap correction FIR on the transmit tap, from the receive
 samples. It runs at 141.312 MHz (clk_core) with the on-block clocks clk_half
 and clk_qtr, holds ten 256x64 single-port SRAMs and has AXI4-Lite registers.
 
-**Release 1.5 is a complete layout of the current RTL.** It keeps the
-function of release 1.4 at the ports, with ID 0x0EC1_7A02, and mends one
-fault of it (design review R59): the clk_core registers of the tone
-intake, the LMS, the replica engine and the replica reader, which the
-counters, the register file and the coefficient port read while they run
-through a datapath reset, are cleared through their data inputs at the
-edges of the specification, section 2.4, so every path from a reset
-assertion into those readers meets the clock period. Its build commit is
-`59e9296`, and run r20 built it in a clean clone, each flow stage at the
-commit whose inputs it hashes (`runs/r20-release.rst`), and
-`make signoff SIGNOFF_FLAGS=--record` at `59e9296` printed
+**Release 1.6 is a complete layout of the current RTL.** It has the RTL,
+the function at the ports and the ID (0x0EC1_7A02) of release 1.5, and
+mends one target that release 1.5 missed (design review R63): in shift
+mode the test clock reached a clk_half register 3.071 ns after the clk_core
+pin, over the 3.0 ns insertion target. The clock muxes now take the test
+clock from a delay cell of their own (specification, section 2.1), so
+every flop and macro clock pin is reached within 3.0 ns in both modes, and
+the clock report that `make signoff` runs judges the insertion limit in
+shift mode as well. Its build commit is `36f03b9`. Run r21 built it in one
+call, `make signoff SIGNOFF_FLAGS=--record`, in a clean clone of
+`36f03b9` with an empty build folder (`runs/r21-release.rst`), which
+printed
 `SIGNOFF OPEN dmt_ec (not signed off): 28 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults, record`.
-**Release 1.5 is not signed off.** Every check passes but the random
+**Release 1.6 is not signed off.** Every check passes but the random
 runs of the sign-off RTL comparison, which print 224 differences at the
 mask pins of one history store in cycle 0. Those runs start from random
 register states, and the netlist holds one register where the RTL holds
@@ -31,13 +32,13 @@ equal by construction; every formal item of that check passes. That item
 stands in `signoff/pending` as a tool limit, and the project's own
 comparison of RTL and netlist from reset (`scripts/store_inputs.sh`)
 stands in for it and passes. The project's own scripts passed in the same
-make call. The commits after `59e9296` change documents, records, the
-text of the pending row and the clock picture script only.
+make call. The commits after `36f03b9` change documents and records only.
 
 The releases are listed below.
 
 | Release | Build commit | Run | Layout | Status |
 |---|---|---|---|---|
+| 1.6 | `36f03b9` | r21 (`runs/r21-release.rst`) | complete layout; the clock muxes take the test clock from a delay cell of their own | not signed off: SIGNOFF OPEN on one tool row (rtl random runs) |
 | 1.5 | `59e9296` | r20 (`runs/r20-release.rst`) | complete layout; clk_core datapath registers read across the reset cleared through their data inputs | not signed off: SIGNOFF OPEN on one tool row (rtl random runs) |
 | 1.4 | `ddb6a39` | r19 (`runs/r19-release.rst`) | complete layout of the mended RTL | not signed off: SIGNOFF OPEN on one tool row (rtl random runs); 75 reset assertion paths miss setup (R59) |
 | 1.3 | `1197673` | r18 (`runs/r18-release.rst`) | functional ECO on 1.2 (layout revision 2) | signed off; holds the faults R51 to R53 |
@@ -53,79 +54,79 @@ an empty build folder and run `make signoff SIGNOFF_FLAGS=--record`, then
 The ECO of release 1.3 is kept in `eco/` (RTL and bench patches, cone
 extraction, the stage script, its picture script and its sign-off
 configuration). It runs only at `1197673`, where `make rev2` drives it;
-the current build and CI do not use it, because releases 1.4 and 1.5 lay
-out RTL that already holds its change. Release 1.5 needs no ECO or metal
-change of release 1.4. `signoff` is the tool that signs the block
+the current build and CI do not use it, because releases 1.4 to 1.6 lay
+out RTL that already holds its change. Releases 1.5 and 1.6 need no ECO
+or metal change of an earlier release. `signoff` is the tool that signs the block
 off, and only SIGNOFF PASS counts as signed off.
 
-![Layout of run r20](runs/layout.png)
+![Layout of run r21](runs/layout.png)
 
-![Clock nets of run r20](runs/clock_tree.png)
+![Clock nets of run r21](runs/clock_tree.png)
 
 ## Targets and measured results
 
 Times are at the slow corner (1.08 V, 125 C) with 5% OCV unless marked.
 The targets of the specification are compared below with the measured
-results of release 1.5 (run r20, sign-off at `59e9296`) and release 1.4
-(run r19 at `ddb6a39`).
+results of release 1.6 (run r21, `make signoff` at `36f03b9`) and release
+1.5 (run r20 at `59e9296`).
 
-| Target | Limit | Release 1.5, r20 | Release 1.4, r19 | Status |
+| Target | Limit | Release 1.6, r21 | Release 1.5, r20 | Status |
 |---|---|---|---|---|
-| Power on the workload, typical corner | 48.7 mW | 39.23 mW (sign-off power check) | 38.11 mW | met |
-| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | +0.046 ns | +0.030 ns | met |
-| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | +0.039 ns (func and shift, fast) | +0.003 ns (func and shift, fast) | met |
-| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | func: at most 2.91 ns at slow and 1.34 ns at fast; shift: clk_test up to 3.07 ns at slow (s_axi_rdata[13], through the clk_half scan mux) | func: at most 2.85 ns at slow and 1.25 ns at fast; shift: 2.94 ns | met in func; over by 0.07 ns in shift mode (listed) |
-| Skew within each domain and per crossing, slow and fast | 0.6 ns | slow: clk_core 0.472, clk_half 0.341, clk_qtr 0.091 ns; crossings 0.031 to 0.375 ns; fast: 0.003 to 0.313 ns | slow: 0.467, 0.327, 0.220 ns; crossings 0.122 to 0.338 ns; fast: 0.043 to 0.244 ns | met |
-| Clock pin slew at the typical corner | 150 ps | 107.9 ps | 109.2 ps | met |
-| Port registers near the mean clock arrival, func and shift | sign-off clocks rule, 0.5 ns (1.2 ns for clk_test) | worst 0.256 ns in func (clk_half), 0.470 ns in shift; the two divider registers are listed as clocked apart | worst 0.318 ns | met |
-| Static IR drop per rail | 2.5% | 0.13% on the worst rail | 0.12% | met |
+| Power on the workload, typical corner | 48.7 mW | 39.55 mW (sign-off power check) | 39.23 mW | met |
+| clk_core period, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 at 7.0765 ns | +0.050 ns | +0.046 ns | met |
+| Hold, slow, typical and fast corners, func and shift, 50 ps uncertainty | hold slack >= 0 | +0.012 ns (func and shift, fast) | +0.039 ns (func and shift, fast) | met |
+| Insertion delay, every flop and macro clock pin, each domain | 3.0 ns | func: at most 2.94 ns at slow and 1.31 ns at fast; shift: clk_test at most 2.94 ns at slow and 1.31 ns at fast (clock report, both modes) | func: at most 2.91 ns at slow and 1.34 ns at fast; shift: clk_test up to 3.07 ns at slow | met in both modes |
+| Skew within each domain and per crossing, func mode, slow and fast | 0.6 ns | slow: clk_core 0.559, clk_half 0.256, clk_qtr 0.235 ns; crossings 0.137 to 0.379 ns; fast: 0.054 to 0.302 ns | slow: 0.472, 0.341, 0.091 ns; crossings 0.031 to 0.375 ns; fast: 0.003 to 0.313 ns | met |
+| Clock pin slew at the typical corner | 150 ps | 93.4 ps | 107.9 ps | met |
+| Port registers near the mean clock arrival, func and shift | sign-off clocks rule, 0.5 ns (1.2 ns for clk_test) | worst 0.191 ns in func (clk_half), 0.436 ns in shift; the two divider registers are listed as clocked apart | worst 0.256 ns in func, 0.470 ns in shift | met |
+| Static IR drop per rail | 2.5% | 0.13% on the worst rail | 0.13% | met |
 | Die area and outline aspect (locked goals) | 3,715,000 to 3,865,000 um2; 1.386 to 1.414 | 3,862,326 um2; 1.390 | the same | met |
-| Utilization of the routed design | 52% within one point | 52.2% (sign-off placement figure) | 52.0% | met |
+| Utilization of the routed design | 52% within one point | 52.1% (sign-off placement figure) | 52.2% | met |
 | Replica every 35,328 core cycles (REPLICA_CYCLES) | 35,328 | 35,328 | 35,328 | met |
 | Last tone to replica complete (REPLICA_LATENCY) | 12,000 | 7,835 | 7,835 | met |
 | Receive sample to cleaned sample | 4 clk_qtr cycles | 3 | 3 | met |
-| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,391 mapped without buffers and ties, 65,567 in the final database | 48,316 and 64,789 | met |
+| Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,391 mapped without buffers and ties, 65,441 in the final database | 48,391 and 65,567 | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | met |
 | Antenna, DRC, LVS, routing, parasitics | no marker | all pass | all pass | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.8%, branches 98.8%; 27 of 30 and 19 of 20 caught | lines 99.8%, branches 98.8%; 28 of 30 and 18 of 20 caught | met |
-| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl: every formal item passes, the random runs print 224 differences at u_hist0 A_BM in cycle 0, pending as a tool limit with `scripts/store_inputs.sh` standing in | 24 of 24; equiv pass; rtl: the same tool limit, 188 differences at u_coef1 A_BM | open (tool row) |
-| Reset assertion timing (`scripts/reset_timing.tcl`, specification, section 2.4) | every judged path meets setup and hold | no violation: ports +3.144 ns setup and +0.656 ns hold; store inputs +8.249 ns (two cycles from the system reset register) and +1.314 ns; system level +0.864 ns and +0.495 ns | 81 violating endpoints under the same check (`runs/reset_timing_r19.txt`): 75 system endpoints up to -2.779 ns, 6 store inputs up to -0.618 ns | met |
-| Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.003 ns; abstract check pass (`make views-check` on the r20 build) | 0.008 ns | met |
-| CI on a clean checkout, empty HOME | about 20 minutes | 836 s (`.ci/run` at `59e9296` on a clean clone with an empty HOME, while the sign-off run used 8 of the 15 cores) | 1,014 s | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.8%, branches 98.8%; 27 of 30 and 19 of 20 caught | the same | met |
+| Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl: every formal item passes, the random runs print 224 differences at u_hist0 A_BM in cycle 0, pending as a tool limit with `scripts/store_inputs.sh` standing in | the same | open (tool row) |
+| Reset assertion timing (`scripts/reset_timing.tcl`, specification, section 2.4) | every judged path meets setup and hold | no violation: ports +3.141 ns setup and +0.651 ns hold; store inputs +8.185 ns (two cycles from the system reset register) and +1.355 ns; system level +0.984 ns and +0.513 ns | no violation: ports +3.144 and +0.656 ns; store inputs +8.249 and +1.314 ns; system level +0.864 and +0.495 ns | met |
+| Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.014 ns (clk_half ports, slow model); abstract check pass (`make views-check` on the r21 build) | largest difference at one port 0.003 ns | met |
+| CI on a clean checkout, empty HOME | about 20 minutes | 1,070 s (`.ci/run` at `36f03b9` on a clean clone with an empty HOME, while the release build used up to 8 of the 15 cores) | 836 s | met |
 
-Of the project's own scripts in r20, the four-state check, the scan shift
+Of the project's own scripts in r21, the four-state check, the scan shift
 of all 8 chains, the RTL and netlist comparison of every macro input,
-the clock report, the reset timing check, the floorplan figures and
-check_floorplan passed, in the same make call (`runs/r20-release.rst`).
+the clock report in both modes, the reset timing check, the floorplan
+figures and check_floorplan passed, in the same make call as the sign-off
+run (`runs/r21-release.rst`).
 
 ## Power
 
-Release 1.5 draws 39.23 mW on the workload (sign-off power check, r20),
-1.12 mW more than release 1.4 (38.11 mW in r19): 0.56 mW in latency
-padding (404 cells, the tree stage's group padding and the ECO stage's
-216 pads on early clock sinks), 0.29 mW in the trunk and leaf buffers
-and 0.26 mW in signal buffers. The workload power by group is given
-below. The
-figures come from `scripts/power_breakdown.tcl` on each final database,
-with the sign-off check's typical SPEF and workload activity; its totals
-are within 0.02 mW of the sign-off check's.
+Release 1.6 draws 39.55 mW on the workload (sign-off power check, r21),
+0.32 mW more than release 1.5 (39.23 mW in r20): 0.54 mW more in latency
+padding (491 cells: the tree stage's group padding and the ECO stage's
+332 pads on early clock sinks and 3 capture delays), and 0.26 mW less in
+the trunk and leaf buffers. The workload power by group is given below.
+The figures come from `scripts/power_breakdown.tcl` on each final
+database, with the sign-off check's typical SPEF and workload activity;
+its totals are within 0.02 mW of the sign-off check's.
 
-| Group | Release 1.1, r13 (mW) | Release 1.2, r16 (mW) | Release 1.4, r19 (mW) | Release 1.5, r20 (mW) |
-|---|---|---|---|---|
-| Clock tree | 22.29 | 11.36 | 10.85 | 11.70 |
-| - trunk buffers | 8.28 | 4.69 | 4.42 | 4.57 |
-| - leaf buffers | 8.38 | 4.85 | 4.91 | 5.06 |
-| - balancing loads (dummy) | 1.30 | 0.00 | 0.00 | 0.00 |
-| - latency padding | 4.26 | 1.73 | 1.42 | 1.98 |
-| - clock gates and clock unit | 0.06 | 0.09 | 0.10 | 0.09 |
-| Registers | 24.12 | 16.98 | 16.96 | 16.98 |
-| - clock pins | 17.64 | 10.68 | 10.69 | 10.70 |
-| - data | 6.48 | 6.29 | 6.27 | 6.29 |
-| SRAMs | 3.49 | 0.43 | 0.43 | 0.43 |
-| Signal buffers (repair, hold, ports, ECO, SRAM inputs) | 4.76 | 3.53 | 3.60 | 3.86 |
-| Logic | 6.21 | 6.25 | 6.26 | 6.24 |
-| Total (breakdown) | 60.87 | 38.55 | 38.10 | 39.22 |
-| Total (sign-off power check) | 60.88 | 38.56 | 38.11 | 39.23 |
+| Group | Release 1.1, r13 (mW) | Release 1.2, r16 (mW) | Release 1.4, r19 (mW) | Release 1.5, r20 (mW) | Release 1.6, r21 (mW) |
+|---|---|---|---|---|---|
+| Clock tree | 22.29 | 11.36 | 10.85 | 11.70 | 11.98 |
+| - trunk buffers | 8.28 | 4.69 | 4.42 | 4.57 | 4.52 |
+| - leaf buffers | 8.38 | 4.85 | 4.91 | 5.06 | 4.85 |
+| - balancing loads (dummy) | 1.30 | 0.00 | 0.00 | 0.00 | 0.00 |
+| - latency padding | 4.26 | 1.73 | 1.42 | 1.98 | 2.52 |
+| - clock gates and clock unit | 0.06 | 0.09 | 0.10 | 0.09 | 0.09 |
+| Registers | 24.12 | 16.98 | 16.96 | 16.98 | 16.97 |
+| - clock pins | 17.64 | 10.68 | 10.69 | 10.70 | 10.68 |
+| - data | 6.48 | 6.29 | 6.27 | 6.29 | 6.29 |
+| SRAMs | 3.49 | 0.43 | 0.43 | 0.43 | 0.43 |
+| Signal buffers (repair, hold, ports, ECO, SRAM inputs) | 4.76 | 3.53 | 3.60 | 3.86 | 3.89 |
+| Logic | 6.21 | 6.25 | 6.26 | 6.24 | 6.26 |
+| Total (breakdown) | 60.87 | 38.55 | 38.10 | 39.22 | 39.54 |
+| Total (sign-off power check) | 60.88 | 38.56 | 38.11 | 39.23 | 39.55 |
 
 The clock gates cut the registers' clock pin power and took most of the
 SRAM power, which was the macros' input pins toggling with free-running
@@ -206,6 +207,9 @@ as before (the start of phase 1, and the aligned edge of the release), the
 engine's clock gate is open in reset so that the clear reaches its
 registers, and the FIR's clk_core registers, which only the datapath
 reads, keep the clear pin. The bench passes every run unchanged.
+
+Release 1.6 leaves the RTL of release 1.5 unchanged; its change is in the
+clock tree stage and the ECO stage of the flow.
 
 ## Verification
 
@@ -291,7 +295,7 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | `doc/interface.rst` | Ports, port timing, registers and the outcome where requests meet |
 | `doc/integration.rst` | What chip integration must provide |
 | `doc/design_review.rst` | Review findings, their fixes and the tests that cover them |
-| `doc/timing_summary.txt` | Generated timing summary of release 1.5 (r20) |
+| `doc/timing_summary.txt` | Generated timing summary of release 1.6 (r21) |
 | `eco/` | The ECO of release 1.3 as run at `1197673`: RTL and bench patches, cone extraction, stage, picture script and sign-off configuration; not used by the current build |
 | `runs/` | Table of runs (`runs.csv`), a record of each run that decided something, sign-off figures (`signoff.csv`) |
 
@@ -370,40 +374,43 @@ build folder. Runs are pinned to 8 threads.
   released, although the dividers still jump until the release flags
   rise. No run sends div_align in that window, which the integration
   notes forbid.
-* Release 1.5 is not signed off. The sign-off RTL comparison's random
-  runs print 224 differences at u_hist0.u_ram/A_BM in cycle 0 (r19 printed
-  188 at u_coef1.u_ram/A_BM), while its formal items prove every macro
-  input equal and the gate-level bench passes. The runs start from random
-  register states, and the netlist drives those pins from four registers
-  (u_hist0.wmask_q[0], [16], [32] and [48]) where the RTL holds 64 whose
-  inputs are equal by construction, so the RTL's bits start apart where
-  the netlist's cannot; the first five pins listed, A_BM[17] to [21],
-  are driven in the netlist by u_hist0.wmask_q[16], whose RTL bits 17 to
-  21 are registers of their own. The item is pending
+* Release 1.6 is not signed off. The sign-off RTL comparison's random
+  runs print 224 differences at u_hist0.u_ram/A_BM in cycle 0 in r21, as
+  in r20, with the sign-off command of version 1.6d (r19 printed 188 at
+  u_coef1.u_ram/A_BM), while its formal items
+  prove every macro input equal and the gate-level bench passes. The runs
+  start from random register states, and the netlist drives those pins
+  from four registers (u_hist0.wmask_q[0], [16], [32] and [48]) where the
+  RTL holds 64 whose inputs are equal by construction, so the RTL's bits
+  start apart where the netlist's cannot; the first five pins listed,
+  A_BM[17] to [21], are driven in the netlist by u_hist0.wmask_q[16],
+  whose RTL bits 17 to 21 are registers of their own. The item is pending
   as a tool limit, `scripts/store_inputs.sh` stands in, and
   `signoff run --release` was not run, since it allows nothing open.
-* Releases 1.1 to 1.3 each have their own passing builds (r13; r16 and
-  r18; r18). Release 1.5's flow stages were built in one clean clone at
-  the commits from `3abd522` to `59e9296`, each stage at the commit whose
-  inputs it hashes; no clean build of `59e9296` from an empty build
-  folder was made (`runs/r20-release.rst`).
-* Setup at slow is +0.046 ns and hold at fast +0.039 ns in r20, in both
-  modes; setup is thin. The ECO stage's setup round now leaves early
-  clock sinks unpadded where their registers launch paths with under
-  0.5 ns of setup slack and lie within 0.5 ns of the latest sink (88 in
-  r20), so those sinks set the clock spread.
-* In shift mode the clk_test tree reaches 3.07 ns at the slow corner
-  (s_axi_rdata[13], through the clk_half scan mux; timing summary of
-  r20), over the 3.0 ns insertion target, which every functional tree
-  meets (at most 2.91 ns). Shift timing and the sign-off clocks check in
-  shift mode pass; r19's shift tree reached 2.94 ns.
-* The pins are placed by the flow, so each complete layout moves them:
-  183 of the 225 pins moved against release 1.4, by up to 334 um
-  (integration notes, section 9).
+* Setup at slow is +0.050 ns and hold at fast +0.012 ns in r21, in both
+  modes; both are thin. The ECO stage's setup round leaves early clock
+  sinks unpadded where their registers launch paths with under 0.5 ns of
+  setup slack and lie within 0.5 ns of the latest sink (25 in r21), stops
+  padding a sink once its launched paths hold under 0.25 ns (6 in r21,
+  all in the engine's complex multiplier), and pads only clusters of
+  sinks within 60 um of each other; those sinks set the clock spread.
+* The clk_core skew is 0.559 ns at the slow corner in r21, against the
+  0.6 ns limit (0.472 ns in r20). The latest clk_core sink is a read data
+  register of coefficient store 0 under its gated store clock
+  (coef0_rdata[22] at 2.937 ns, beside the macro's pin edge); why that
+  gated group ends late was not analysed in this release.
+* The slow Liberty model's clk_half ports (west and north interfaces)
+  differ from flat timing by up to 0.014 ns in r21 (0.003 ns in r20),
+  within the 0.020 ns tolerance of `make views-check`; the cause of the
+  change was not analysed.
+* The pins are placed by the flow. Release 1.6 keeps every pin of
+  release 1.5, since synthesis, the floorplan and placement give the same
+  files as r20 (`runs/r21-release.rst`); a change to any of those stages
+  would move pins again (integration notes, section 9).
 * The tone intake's gated subtree is the latest clk_core group: its
   registers lie in two bands either side of a history store, and the
   tree stage moves the subtree's root buffer beside the gate when the
-  builder puts it more than 50 um away (142 um in r20).
+  builder puts it more than 50 um away (142 um in r21).
 * The project's tree checks count no fanout, so the fanout miss of r14's
   gated trees showed only at sign-off.
 * The ECO's hold rounds found no wire to remove on the nets that their
@@ -413,11 +420,11 @@ build folder. Runs are pinned to 8 threads.
 * Images of tones 897 to 1,023 from the first halfband stage fall on
   receive tones 1,025 to 1,151 (design review R15). This is open with the
   owner of the requirements.
-* The placed count (61,156 in r20) is well above the estimate of about
+* The placed count (61,156 in r21) is well above the estimate of about
   34,000. The engine's complex multiplier, the FIR and the interpolator
   are the largest parts. The planned count is 68,000, and the sign-off
   size check passes.
-* Four mutants survive in r20: u_counters.elapsed_load[1] stuck at 1 (a
+* Four mutants survive in r21, as in r20: u_counters.elapsed_load[1] stuck at 1 (a
   flag of a 32-bit latency counter that needs 2^32 cycles);
   u_lms.err_valid_q stuck at 1 in the LMS pipeline's gate enable, which
   only opens the gate more often, since every register behind it loads
