@@ -239,7 +239,8 @@ had r20's SHA-256. The chain lengths printed by the scan shift check are
 r20's (947, 946, 947, 946, 945, 946, 431 and 833).
 
 CI (``.ci/run``) passed on a clean clone of ``36f03b9`` with an empty
-HOME in 1,070 s, while the build of r21 ran beside it.
+HOME in 1,070 s, while the build of r21 ran beside it, and again on a
+clean clone of the record commit ``502f738`` in 1,083 s.
 
 6. Not run
 ==========
