@@ -253,6 +253,7 @@ check-scripts:
 
 xcheck:
 	scripts/xcheck.sh
+	scripts/xcheck.sh --bench count_wrap
 
 ci: model-test vectors-check check-scripts xcheck bench ci-flow early
 

@@ -20,7 +20,9 @@ sign-off of r14. R41 to R47 come from an independent review of layout
 revision 2 (spec 13) before its first complete ECO run, and R48 to R50
 from a reading of release 1.2 ahead of that ECO. R51 to R53 are faults
 found in releases 1.2 and 1.3, and R54 to R58 come from an independent
-review of their fixes before the layout of release 1.4.
+review of their fixes before the layout of release 1.4. R64 and R65 are
+gaps in the tests of release 1.6: one-line faults placed in its RTL that
+passed every test of CI. Neither needed an RTL change.
 
 The findings are listed below.
 
@@ -346,6 +348,18 @@ R63   In shift mode the test clock reached         serious   The clock muxes tak
       the clk_core root buffer, and a clk_half               both modes.
       register reached 3.07 ns at slow. The
       clock report judged func mode only.
+R64   The event counters' high-half full flags     minor     No RTL change. A four-state       ``scripts/xcheck.sh --bench
+      could lose their reset unseen. The                     bench starts every register       count_wrap`` in ``make
+      two-state bench starts every register at               unknown, as at power-up, and      xcheck``; its bad case in
+      zero, where such a flag equals its reset               takes STRAY_COUNT past 16 bits    ``tests/check_scripts.sh``
+      value, and a flag is set only when its                 (interface 3), where a flag that
+      count reaches 0xFFFF_FFFF.                             rst_n leaves stops the count at
+                                                             0xFFFF.
+R65   REPLICA_LATENCY could take the running       minor     No RTL change. The axi run reads  bench ``test=axi``
+      count of a pass before its completion                  REPLICA_LATENCY after the last
+      unseen: no run read it while a pass ran,               tone of the first pass and in a
+      and the value at completion is the largest             pass after a clear, where it
+      that the pass reaches.                                 must read 0 (interface 3).
 ====  ===========================================  ========  ================================  ==============================
 
 2. Open Items

@@ -1,7 +1,13 @@
 #!/usr/bin/env bash
 # =============================================================================
-# xcheck.sh : four-state output check after reset in Icarus
+# xcheck.sh : four-state checks from an unknown power-up state in Icarus
 # =============================================================================
+
+# --bench xcheck (the default) runs tests/xcheck_tb.sv: no output unknown
+# after reset, on the RTL or a netlist. --bench count_wrap runs
+# tests/count_wrap_tb.sv: STRAY_COUNT past 16 bits, on the RTL (about
+# 262,000 clk_core cycles). Each bench prints a last line that starts with
+# its name in capitals and PASS or FAIL.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -16,25 +22,39 @@ fail() {
 # -----------------------------------------------------------------------------
 
 cycles=400
+bench=xcheck
 design=design.json
 out=""
 netlist=""
 while [ $# -gt 0 ]; do
     case "$1" in
         --cycles) cycles="$2"; shift 2 ;;
+        --bench)  bench="$2"; shift 2 ;;
         --design) design="$2"; shift 2 ;;
         --out)    out="$2"; shift 2 ;;
-        -*)       fail "usage: scripts/xcheck.sh [--cycles N] [--design FILE] [--out DIR] [NETLIST.v]" ;;
+        -*)       fail "usage: scripts/xcheck.sh [--bench xcheck|count_wrap] [--cycles N] [--design FILE] [--out DIR] [NETLIST.v]" ;;
         *)        netlist="$1"; shift ;;
     esac
 done
+
+case "$bench" in
+    xcheck|count_wrap) ;;
+    *) fail "unknown bench: $bench" ;;
+esac
+testbench="tests/${bench}_tb.sv"
+[ -f "$testbench" ] || fail "bench not found: $testbench"
+verdict=$(echo "$bench" | tr 'a-z' 'A-Z')
 
 if [ -n "$netlist" ]; then
     view=netlist
 else
     view=rtl
 fi
-out="${out:-build/checks/xcheck/$view}"
+if [ "$bench" = xcheck ]; then
+    out="${out:-build/checks/xcheck/$view}"
+else
+    out="${out:-build/checks/$bench/$view}"
+fi
 
 # -----------------------------------------------------------------------------
 # Tools and kit models
@@ -118,14 +138,14 @@ start=$(date +%s.%N)
 # The SRAM model needs FUNCTIONAL, or it runs on the delayed copies of its
 # inputs that only a timing simulator drives. Icarus has no \$stable, so the
 # RTL's assertions are left to the Verilator testbench.
-if ! iverilog -g2012 -gno-assertions -DFUNCTIONAL "${options[@]}" -s xcheck_tb -o "$out/xcheck.vvp" \
-        tests/xcheck_tb.sv "${sources[@]}" \
+if ! iverilog -g2012 -gno-assertions -DFUNCTIONAL "${options[@]}" -s "${bench}_tb" -o "$out/$bench.vvp" \
+        "$testbench" "${sources[@]}" \
         "$out/cells.v" "$cell_primitives" "$sram_model" "$sram_core" \
         > "$out/compile.log" 2>&1; then
     grep -v 'ifnone with an edge-sensitive path' "$out/compile.log" | head -20 >&2
     fail "Icarus cannot compile the $view, see $out/compile.log"
 fi
-[ -s "$out/xcheck.vvp" ] || fail "Icarus wrote no simulation"
+[ -s "$out/$bench.vvp" ] || fail "Icarus wrote no simulation"
 
 compiled=$(date +%s.%N)
 
@@ -134,11 +154,11 @@ compiled=$(date +%s.%N)
 # -----------------------------------------------------------------------------
 
 status=0
-timeout "${XCHECK_TIMEOUT:-600}" vvp -n "$out/xcheck.vvp" "+cycles=$cycles" \
+timeout "${XCHECK_TIMEOUT:-600}" vvp -n "$out/$bench.vvp" "+cycles=$cycles" \
     > "$out/run.log" 2>&1 || status=$?
 finished=$(date +%s.%N)
 
-grep '^XCHECK' "$out/run.log" || true
+grep "^$verdict" "$out/run.log" || true
 if [ "$status" -eq 124 ]; then
     fail "simulation timed out, see $out/run.log"
 elif [ "$status" -ne 0 ]; then
@@ -146,11 +166,14 @@ elif [ "$status" -ne 0 ]; then
     fail "simulation stopped with status $status, see $out/run.log"
 fi
 
-awk -v view="$view" -v start="$start" -v compiled="$compiled" -v finished="$finished" \
-    'BEGIN { printf "xcheck: %s, compile %.1f s, run %.1f s\n", view, compiled - start, finished - compiled }'
+awk -v view="$view" -v bench="$bench" -v start="$start" -v compiled="$compiled" -v finished="$finished" \
+    'BEGIN { printf "xcheck: %s, %s, compile %.1f s, run %.1f s\n", bench, view, compiled - start, finished - compiled }'
 
-if grep -q '^XCHECK FAIL' "$out/run.log"; then
-    fail "unknown outputs after reset in the $view"
+if grep -q "^$verdict FAIL" "$out/run.log"; then
+    if [ "$bench" = xcheck ]; then
+        fail "unknown outputs after reset in the $view"
+    fi
+    fail "$bench failed in the $view, see $out/run.log"
 fi
-grep -q '^XCHECK PASS' "$out/run.log" || fail "the bench gave no verdict, see $out/run.log"
-echo "xcheck: PASS ($view)"
+grep -q "^$verdict PASS" "$out/run.log" || fail "the bench gave no verdict, see $out/run.log"
+echo "xcheck: PASS ($bench, $view)"

@@ -2831,6 +2831,12 @@ module tb_dmt_ec;
     join_none
     send_error_block(0, cycle + 16, 1'b1);
     expect_reg(REG_STRAY_COUNT, 32'(TONES), '1, "STRAY_COUNT with no window");
+    // REPLICA_LATENCY holds the longest latency of completed replicas only,
+    // so it reads 0 while the first pass runs after its last tone
+    wait_until(last_tone_edge(0) + 2000);
+    expect_status(STATUS_ENGINE_BUSY, 1'b1, "ENGINE_BUSY 2,000 cycles after the last tone of symbol 0");
+    expect_reg(REG_REPLICA_COUNT, 32'd0, '1, "REPLICA_COUNT in the first pass");
+    expect_reg(REG_REPLICA_LATENCY, 32'd0, '1, "REPLICA_LATENCY in the first pass, before its completion");
     wait_until(last_tone_edge(0) + PASS_DEADLINE + 40);
     expect_reg(REG_REPLICA_COUNT, 32'd1, '1, "REPLICA_COUNT after one pass");
     reg_read(REG_REPLICA_LATENCY, value);
@@ -2858,11 +2864,17 @@ module tb_dmt_ec;
 
     // No rx_sym has come, so no buffer is chosen or played, and the pass of
     // symbol 3 starts at once on buffer 1, which still holds symbol 1.
+    // REPLICA_LATENCY is cleared before it and reads 0 until it completes.
+    reg_write(REG_REPLICA_LATENCY, 32'd0);
     partial_symbol(3, TONES);
     wait_cycles(3000);
     expect_status(STATUS_ENGINE_BUSY, 1'b1, "ENGINE_BUSY in the pass into an unplayed buffer");
+    expect_reg(REG_REPLICA_LATENCY, 32'd0, '1, "REPLICA_LATENCY in a pass after a clear");
     wait_cycles(PASS_DEADLINE - 3000);
     expect_reg(REG_REPLICA_COUNT, 32'd3, '1, "REPLICA_COUNT after a pass into an unplayed buffer");
+    reg_read(REG_REPLICA_LATENCY, value);
+    if (value == 0 || value > PASS_DEADLINE)
+      fail($sformatf("REPLICA_LATENCY after a pass into an unplayed buffer: %0d", value));
     shift_mode_reset();
     capture_change_parity();
   endtask

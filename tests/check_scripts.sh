@@ -48,6 +48,19 @@ expect_failure xcheck_missing_netlist \
     "netlist not found" \
     scripts/xcheck.sh --out "$work/xcheck" tests/cases/xcheck/absent.v
 
+# The event counters' high-half full flags left out of reset: STRAY_COUNT
+# stops at 0xFFFF from an unknown power-up state
+if python3 tests/cases/xcheck/lost_flag_reset.py design.json "$work/lost_flag_reset" \
+        > "$work/lost_flag_reset.log" 2>&1; then
+    expect_failure count_wrap_lost_flag_reset \
+        "COUNT_WRAP FAIL: STRAY_COUNT after 65,537 error tones reads" \
+        scripts/xcheck.sh --bench count_wrap --design "$work/lost_flag_reset/design.json" \
+        --out "$work/count_wrap"
+else
+    echo "count_wrap_lost_flag_reset: FAIL: the bad case was not written, see $work/lost_flag_reset.log"
+    failed=$((failed + 1))
+fi
+
 # -----------------------------------------------------------------------------
 # Scan shift
 # -----------------------------------------------------------------------------

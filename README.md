@@ -32,7 +32,12 @@ equal by construction; every formal item of that check passes. That item
 stands in `signoff/pending` as a tool limit, and the project's own
 comparison of RTL and netlist from reset (`scripts/store_inputs.sh`)
 stands in for it and passes. The project's own scripts passed in the same
-make call. The commits after `36f03b9` change documents and records only.
+make call. The commits after `36f03b9` change documents, records and
+tests only: the RTL, constraints and flow are those of the build commit.
+Two tests were added after the release, a four-state count of STRAY_COUNT
+past 16 bits and REPLICA_LATENCY reads while a pass runs (design review
+R64 and R65, `runs/t01-counter-tests.rst`); they pass on the RTL of
+release 1.6.
 
 The releases are listed below.
 
@@ -267,9 +272,29 @@ sample, and the correction must reach cln_data, because the FIR's clk_core
 registers take the datapath reset that rst_n bypasses in that mode; the
 mutant that inverts rst_n in that bypass fails it.
 
+The axi run reads REPLICA_LATENCY while a pass runs, after the last tone
+of the first pass after reset and in a pass after a write has cleared the
+register, and expects 0 both times, since the register holds the longest
+latency of completed replicas (interface specification, section 3; design
+review R65). A copy of the RTL whose latency sample is taken whenever the
+pass's tag is armed, and not only at the completion, fails both reads and
+passes the bench without them (`runs/t01-counter-tests.rst`).
+
+The bench is two-state and starts every register at zero, where a
+register that rst_n leaves untouched equals its reset value.
+`scripts/xcheck.sh --bench count_wrap` (`tests/count_wrap_tb.sv`) starts
+the RTL from unknown registers in Icarus, offers 65,537 error tones outside
+any window after reset, and expects STRAY_COUNT to read 0xFFFF and then
+0x0001_0001 and the other counters 0 (design review R64). A design copy
+whose event counters' high-half full flags are not reset
+(`tests/cases/xcheck/lost_flag_reset.py`) stops at 0xFFFF and fails it in
+`tests/check_scripts.sh`. It runs on the RTL only, in about two minutes, in
+`make xcheck`; `make signoff` runs only the four-state output check on the
+netlist.
+
 | Script | What it checks |
 |---|---|
-| `scripts/xcheck.sh` | Four-state Icarus simulation: no control output unknown after reset (RTL or netlist) |
+| `scripts/xcheck.sh` | Four-state Icarus simulation from unknown registers: no control output unknown after reset (RTL or netlist); with `--bench count_wrap`, STRAY_COUNT past 16 bits with every other counter at 0 (RTL) |
 | `scripts/scan_shift.sh` | Scan shift through all 8 chains of the final netlist |
 | `scripts/clock_report.tcl` | Insertion delay per tree in func and shift mode, skew per domain and per crossing in func mode, slow and fast, from extracted parasitics; timing summary per clock pair |
 | `scripts/store_inputs.sh` | RTL and final netlist side by side in Icarus from reset, with random port and register traffic and a mid-run reset: every macro input and output port compared at every clk_core edge, and accesses to both coefficient stores required |
@@ -308,7 +333,7 @@ build folder. Runs are pinned to 8 threads.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-tests, vector check, own checks on their bad cases, four-state check, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command: model self-tests, vector check, own checks on their bad cases, both four-state checks, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make place`, `make cts`, `make route`, `make finish` | Flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at slow, typical and fast and for shift, netlist, SPEF, SDC |
 | `make views-check`, `make views-check-fails` | The view checks, and the same checks on a model without one arc and on a broken abstract |
@@ -444,5 +469,11 @@ build folder. Runs are pinned to 8 threads.
   register file samples every clk_core edge (design review R49). That
   check takes the read latency of LOCKED and of the counts as equal,
   which the interface specification does not state.
+* STRAY_COUNT is taken past 16 bits only in the four-state check
+  `count_wrap`, and REPLICA_CYCLES only in the axi run, from zeros. No
+  test takes MISS_COUNT, LATE_COUNT, REPLICA_COUNT, APPLIED_COUNT or
+  REPLICA_LATENCY past 16 bits, or any counter to its saturation at
+  0xFFFF_FFFF, and the two-state bench, which starts from zeros, cannot
+  show a lost reset of a flag that only a full count sets.
 * The bench aims its same-edge writes of 1 to CLIPPED, and its RESTART
   writes, by a write latency measured at run time.
