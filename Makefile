@@ -232,7 +232,7 @@ ci-flow: flow-checks check-floorplan check-floorplan-fails
 # Function and own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: bench model-test vectors vectors-check check-scripts xcheck ci
+.PHONY: bench model-test vectors vectors-check check-scripts xcheck own-checks ci
 
 # Lock, design, bench, coverage and mutants
 bench:
@@ -255,7 +255,12 @@ xcheck:
 	scripts/xcheck.sh
 	scripts/xcheck.sh --bench count_wrap
 
-ci: model-test vectors-check check-scripts xcheck bench ci-flow early
+# The own checks' bad cases and the four-state checks side by side: each
+# side holds one two-minute Icarus run of the counter wrap bench
+own-checks:
+	$(MAKE) -j 2 --output-sync=target check-scripts xcheck
+
+ci: model-test vectors-check own-checks bench ci-flow early
 
 # ----------------------------------------------------------------------------
 # Power breakdown

@@ -333,7 +333,7 @@ build folder. Runs are pinned to 8 threads.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-tests, vector check, own checks on their bad cases, both four-state checks, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command: model self-tests, vector check, own checks on their bad cases and both four-state checks (side by side, `make own-checks`), sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make place`, `make cts`, `make route`, `make finish` | Flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at slow, typical and fast and for shift, netlist, SPEF, SDC |
 | `make views-check`, `make views-check-fails` | The view checks, and the same checks on a model without one arc and on a broken abstract |
