@@ -100,3 +100,21 @@ On the faulted copies, with the tests of ``870f86a``:
 
     flag reset, signoff run --only design,bench on a copy of the tree
     PASS  bench        15 of 15 items passed               (the bench cannot show it)
+
+4. CI
+=====
+
+``.ci/run`` on a clean clone with an empty HOME:
+
+============  =========  =====================================================
+Commit        Time       Notes
+============  =========  =====================================================
+``870f86a``   1,497 s    passed; the four-state checks after the own checks'
+                         bad cases, one after the other; another bench ran
+                         beside it for its first 4 minutes
+``256c03e``   1,334 s    passed; ``make own-checks`` runs the two side by
+                         side (count_wrap 95.5 s), on an otherwise idle machine
+============  =========  =====================================================
+
+CI took 1,070 s and 1,083 s at ``36f03b9`` and ``502f738``, before the
+counter wrap bench.

@@ -93,11 +93,11 @@ results of release 1.6 (run r21, `make signoff` at `36f03b9`) and release
 | Cells (planned 68,000, sign-off size check at 1.5 times) | size check | 48,391 mapped without buffers and ties, 65,441 in the final database | 48,391 and 65,567 | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | met |
 | Antenna, DRC, LVS, routing, parasitics | no marker | all pass | all pass | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.8%, branches 98.8%; 27 of 30 and 19 of 20 caught | the same | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.8%, branches 98.8%; 27 of 30 and 19 of 20 caught; the same with the counter tests at `870f86a` (`make bench`, `runs/t01-counter-tests.rst`) | the same | met |
 | Gate-level simulation, equivalence, RTL comparison | every run; netlist = synthesis = RTL | 24 of 24; equiv pass; rtl: every formal item passes, the random runs print 224 differences at u_hist0 A_BM in cycle 0, pending as a tool limit with `scripts/store_inputs.sh` standing in | the same | open (tool row) |
 | Reset assertion timing (`scripts/reset_timing.tcl`, specification, section 2.4) | every judged path meets setup and hold | no violation: ports +3.141 ns setup and +0.651 ns hold; store inputs +8.185 ns (two cycles from the system reset register) and +1.355 ns; system level +0.984 ns and +0.513 ns | no violation: ports +3.144 and +0.656 ns; store inputs +8.249 and +1.314 ns; system level +0.864 and +0.495 ns | met |
 | Hand-off views against flat timing | 20 ps per interface | largest difference at one port 0.014 ns (clk_half ports, slow model); abstract check pass (`make views-check` on the r21 build) | largest difference at one port 0.003 ns | met |
-| CI on a clean checkout, empty HOME | about 20 minutes | 1,070 s (`.ci/run` at `36f03b9` on a clean clone with an empty HOME, while the release build used up to 8 of the 15 cores) | 836 s | met |
+| CI on a clean checkout, empty HOME | about 20 minutes | 1,070 s (`.ci/run` at `36f03b9` on a clean clone with an empty HOME, while the release build used up to 8 of the 15 cores); with the counter tests, 1,334 s at `256c03e` on an otherwise idle machine (`runs/t01-counter-tests.rst`) | 836 s | met, 1,334 s is 2 minutes above 20 |
 
 Of the project's own scripts in r21, the four-state check, the scan shift
 of all 8 chains, the RTL and netlist comparison of every macro input,
